@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed by reading, against the requirements, before design
+work started. Each finding below gives its failing case, its severity, the fix
+that the specification now carries, and the bench run or flow run that covers
+it. A second reading of the plan added the cases SR-1 to SR-4. The bench runs
+are those of the top-level bench (``+test=NAME``); "open" means that the run
+or report does not exist yet or has not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - Q8.8 lengths wrap: e = 130.0 wraps to -126.0, so the deepest
+       penetration costs nothing; p.x = -126.0 with origin 100 gives
+       q.x = -226.0, stored as +30.0 and accepted
+     - high
+     - p and e in Q10.8, q in 19 bits, range check before the index is cut.
+       The specification derives that e cannot leave Q10.8 and that the
+       partial sums cannot overflow 32 bits; only the final reduction level
+       saturates
+     - bench ``extremes``; partition bench ``extremes``; model self-check
+     - see README
+   * - DR-2
+     - ``tile_tready`` decided from this beat's ``tile_tdest`` has -120 ps of
+       slack; ``pose_ready`` decided from ``pose_tag`` has 70 ps
+     - high
+     - both ready outputs come from registers, with holding registers;
+       ``pose_ready`` is predicted from the next expected pose
+     - bench ``ready``; port timing report (ready paths start at a register)
+     - see README
+   * - DR-3
+     - a refill started when dispatch stops issuing meets the last group's
+       bank reads; a sphere-table commit meets a dispatch read; link and
+       configuration writes had no guard
+     - high
+     - busy until the partial results leave the partitions; configuration
+       writes granted only while not busy, else SLVERR; refill waits for not
+       busy; disable stops at a group boundary
+     - bench ``modes``
+     - see README
+   * - DR-4
+     - a pose that dispatch never takes (stray link, late duplicate) blocks
+       the pose stream for good
+     - high
+     - every pose is accepted; stray, duplicate and late ones are dropped and
+       counted; disable empties the buffer
+     - bench ``poses``
+     - see README
+   * - DR-5
+     - a reset of the block alone loses the receiver's credits, so results
+       stop for good
+     - high
+     - the receiver shares ``rst_n`` and returns its whole depth after reset;
+       stated in the integration notes
+     - bench ``reset``
+     - see README
+   * - DR-6
+     - 256 spheres fit in 64 words only when every link is padded to a
+       multiple of four; padded slots outside the window were counted
+     - medium
+     - padding rule stated; only spheres of weight not 0 are counted
+     - bench ``padding``
+     - see README
+   * - DR-7
+     - abutted tile SRAMs cannot reach their pins, which all lie on one M4
+       edge
+     - high
+     - facing pairs, one of each mirrored, around channels of about 20 um
+     - top floorplan and global route, layout picture in runs/
+     - open
+   * - DR-8
+     - horizontal tracks across a tile SRAM column overflow (2,360 wires
+       against 1,690 tracks)
+     - high
+     - SRAM data and ``tile_tdata`` stay in the channels; the operand root
+       sits beside the pose and sphere-table pair
+     - bus plan crossing count; global-route congestion map of the band
+     - open
+   * - DR-9
+     - a result buffer per group in flight brings the top to 14,000 to
+       16,000 cells against 13,000
+     - medium
+     - dispatch reserves a credit at issue, so a result never waits and the
+       top holds only the output register
+     - bench ``credits``; top cell count at the first synthesis
+     - see README
+   * - DR-10
+     - claim that balancing the top to the partitions' insertion delay
+       leaves no room in the output budgets
+     - none (plan kept)
+     - budgets count from the mean clock arrival at the port registers; the
+       port registers are kept within the allowed spread
+     - signoff timing at each level; flat timing run
+     - open
+   * - SR-1
+     - the origin can only be written in a gap of about 480 ns during a
+       refill, otherwise buffered groups use the new field with the old
+       origin, with no error
+     - high
+     - ORIGIN is a next-origin register, writable at any time; an accepted
+       refill captures it and drives it to the partitions after the drain,
+       before the first beat
+     - bench ``modes``
+     - see README
+   * - SR-2
+     - a fill can overwrite the slot while an accepted refill waits for the
+       drain, so the broadcast sends a mix of new and old words
+     - high
+     - the command checks and locks its slot in one step; fills into a
+       locked slot wait until its last broadcast read; the command is refused
+       if a fill into it has begun
+     - bench ``modes``
+     - see README
+   * - SR-3
+     - a configuration write accepted while idle reaches the SRAM one
+       control cycle later and can meet a group that issued in between
+     - high
+     - configuration writes are requested from dispatch in the core domain
+       and granted only while not busy; no group issues until the write is
+       done; refused writes return SLVERR
+     - bench ``modes``
+     - see README
+   * - SR-4
+     - enabling in mid-stream evaluates poses of the previous iteration for
+       waypoints 2 and 3 and drops the right ones
+     - medium
+     - after reset or enable, poses are dropped and counted until waypoint 0
+       of link 0 arrives
+     - bench ``poses``
+     - see README

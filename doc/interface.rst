@@ -1,0 +1,415 @@
+Graftonite-SDF interface
+========================
+
+This is what is seen at the ports and registers of ``gsdf_top`` and
+``gsdf_part``. Cycle numbers, formats and the dispatch schedule are those of
+the Graftonite-SDF specification (sections Number formats, Arithmetic and
+Top level).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     -
+     - core clock, 938 ps
+   * - ``ctrl_clk``
+     - in
+     - 1
+     - north
+     -
+     - control clock, 1876 ps, rising edges on ``core_clk`` rising edges
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core
+     - synchronous reset, active low, at least 4 cycles
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - north
+     -
+     - scan shift enable, test mode (0 in functional mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - north
+     -
+     - scan chains
+   * - ``pose_valid``, ``pose_ready``
+     - in, out
+     - 1
+     - west
+     - core
+     - pose stream handshake
+   * - ``pose_data``
+     - in
+     - 192
+     - west
+     - core
+     - pose word
+   * - ``pose_tag``
+     - in
+     - 16
+     - west
+     - core
+     - waypoint, link, iteration
+   * - ``traj_in``
+     - in
+     - 288
+     - west
+     - core
+     - trajectory pass-through in
+   * - ``traj_out``
+     - out
+     - 288
+     - east
+     - core
+     - trajectory pass-through out, two cycles later
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - core
+     - result valid, one cycle per result
+   * - ``res_data``, ``res_tag``
+     - out
+     - 128, 16
+     - east
+     - core
+     - result and the pose tag of its group
+   * - ``res_credit``
+     - in
+     - 1
+     - east
+     - core
+     - one pulse per free receiver entry
+   * - ``tile_tvalid``, ``tile_tready``
+     - in, out
+     - 1
+     - north
+     - core
+     - AXI4-Stream tile fill handshake
+   * - ``tile_tdata``
+     - in
+     - 256
+     - north
+     - core
+     - tile word
+   * - ``tile_tlast``, ``tile_tdest``
+     - in
+     - 1, 1
+     - north
+     - core
+     - last beat of a fill, destination slot (0 = A, 1 = B)
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr``
+     - in, out, in
+     - 1, 1, 16
+     - north
+     - ctrl
+     - write address
+   * - ``axil_wvalid``, ``axil_wready``, ``axil_wdata``, ``axil_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - north
+     - ctrl
+     - write data
+   * - ``axil_bvalid``, ``axil_bready``, ``axil_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - north
+     - ctrl
+     - write response
+   * - ``axil_arvalid``, ``axil_arready``, ``axil_araddr``
+     - in, out, in
+     - 1, 1, 16
+     - north
+     - ctrl
+     - read address
+   * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata``, ``axil_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - north
+     - ctrl
+     - read data
+
+Partition ports
+---------------
+
+All partition ports are on its north edge and on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1
+     - clock and synchronous reset
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan
+   * - ``op_valid``, ``op_last``
+     - in
+     - 1
+     - operand valid, last operand of the group
+   * - ``op_pose``, ``op_sphere``, ``op_tag``
+     - in
+     - 192, 64, 16
+     - pose (held for the group), sphere record, tag (held for the group)
+   * - ``win_valid``, ``win_zodd``, ``win_addr``, ``win_data``
+     - in
+     - 1, 1, 8, 256
+     - window beat: z parity, bank address, four bank words
+   * - ``cfg_origin_x``, ``cfg_origin_y``, ``cfg_origin_z``
+     - in
+     - 8 each
+     - window origin, static while busy
+   * - ``cfg_margin``
+     - in
+     - 16
+     - hinge margin, static while busy
+   * - ``part_res_valid``
+     - out
+     - 1
+     - partial result valid, one cycle
+   * - ``part_res_data``, ``part_res_tag``, ``part_res_miss``
+     - out
+     - 128, 16, 7
+     - partial sums, tag, miss count of the group
+
+Streams
+-------
+
+Pose stream (west)
+~~~~~~~~~~~~~~~~~~
+
+A pose is accepted in every cycle in which ``pose_valid`` and ``pose_ready``
+are both 1. ``pose_ready`` comes from a register and never depends on the
+pose offered in the same cycle. The source sends poses waypoint-major and
+link-minor in link-table order: (w, 0), (w, 1) ... (w, LINK_COUNT - 1), then
+waypoint w + 1, wrapping from 63 to 0.
+
+The pose buffer holds four waypoint slots. The awaited waypoints are the
+waypoint that dispatch is working on and the three after it (modulo 64).
+Every accepted pose is either stored or dropped:
+
+* It is stored when its waypoint is awaited, its link is below LINK_COUNT,
+  no pose for that waypoint and link has been stored since the slot was last
+  freed, and the buffer is synchronised (below).
+* Otherwise it is dropped and DROP_COUNT is incremented. This covers stray
+  links, waypoints outside the four awaited, duplicates and late copies of
+  poses already evaluated.
+
+After reset, and after every write that sets ENABLE, the buffer is not
+synchronised: poses are dropped and counted until a pose for waypoint 0 and
+link 0 arrives, which is stored and synchronises the buffer. A write that
+clears ENABLE empties the buffer, and dispatch restarts at waypoint 0 when it
+is enabled again.
+
+``pose_ready`` is 0 in a cycle when the next expected pose (the one after the
+last stored pose in stream order) belongs to a waypoint that is not awaited,
+so that a source that runs ahead waits rather than losing poses. It is also 0
+in reset and in the first cycle after it, and while the buffer's write queue
+is full. A write into the pose buffer that meets a dispatch read of it waits
+one cycle; the read is performed first. The pose is usable by dispatch in the
+cycle that the dispatch schedule gives (A + 6) in every case.
+
+Tile stream (north)
+~~~~~~~~~~~~~~~~~~~
+
+A beat is accepted in every cycle in which ``tile_tvalid`` and
+``tile_tready`` are both 1. ``tile_tready`` comes from a register. A fill is
+512 beats into the slot named by ``tile_tdest`` of its first beat, in the
+order of the specification (section Memories), with ``tile_tlast`` on beat
+511 only. ``tile_tdest`` of later beats is ignored.
+
+* The slot's valid bit is cleared when the first beat of a fill is written,
+  and set when beat 511 with ``tile_tlast`` = 1 is written.
+* A fill whose ``tile_tlast`` comes before beat 511, or is 0 on beat 511,
+  ends there: the slot stays invalid and ERROR.FILL is set. The next beat
+  starts a new fill.
+* A fill into a slot that is locked by an accepted refill command waits
+  (``tile_tready`` 0 once the beat is held) until the slot's last broadcast
+  read. A fill into the other slot runs at full rate during a broadcast.
+
+Results (east)
+~~~~~~~~~~~~~~
+
+``res_valid`` is 1 for one cycle per result, with ``res_data`` and
+``res_tag``. Results leave in group order. There is no ready: the block sends
+a result only against a credit. The credit counter resets to 0 and counts up
+by one for each cycle in which ``res_credit`` is 1, and down by one when a
+group issues (the credit is reserved for the group's result). It holds up to
+63 credits; the receiver must not return more than 63 beyond those used. The
+receiver shares ``rst_n`` and returns one pulse per free entry after reset,
+its whole depth included. A credit pulse in the same cycle as a group's issue
+is counted, and the count changes by zero.
+
+Full rate with one-word groups needs as many credits as groups in flight:
+with L_TOP = 29 cycles and a group every 2 cycles, at least 16 credits.
+
+Control registers
+-----------------
+
+AXI4-Lite on ``ctrl_clk``, 16-bit byte address, 32-bit data. Only aligned
+full-word accesses are defined: a write with ``axil_wstrb`` other than 4'hF
+returns SLVERR and changes nothing. An address outside the map returns
+SLVERR (reads return 0). One read and one write can be outstanding at a time;
+the address and data of a write may arrive in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x47534446
+     - block identifier
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x0008
+     - CMD
+     - WO
+     - 0
+     - [0] REFILL, [1] SLOT (0 = A, 1 = B); reads return 0
+   * - 0x000C
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] WIN_VALID, [2] SLOT_A_VALID, [3] SLOT_B_VALID,
+       [4] REFILL_PENDING, [5] SYNCED
+   * - 0x0010
+     - ERROR
+     - RW1C
+     - 0
+     - [0] FILL (a fill with the wrong beat count)
+   * - 0x0014
+     - MARGIN
+     - RW
+     - 0
+     - [15:0] hinge margin, signed Q8.8
+   * - 0x0018
+     - ORIGIN
+     - RW
+     - 0
+     - [7:0] x, [15:8] y, [23:16] z: origin for the next refill
+   * - 0x001C
+     - ORIGIN_ACTIVE
+     - RO
+     - 0
+     - origin of the window in the partitions, same fields
+   * - 0x0020
+     - LINK_COUNT
+     - RW
+     - 0
+     - [4:0] number of links in the table, 0 to 16
+   * - 0x0024
+     - MISS_COUNT
+     - RW
+     - 0
+     - spheres out of the window with weight not 0; a write clears it;
+       saturates at 2^32 - 1
+   * - 0x0028
+     - DROP_COUNT
+     - RW
+     - 0
+     - dropped poses; a write clears it; saturates at 2^32 - 1
+   * - 0x0040 + 4l
+     - LINK[l], l = 0 to 15
+     - RW
+     - 0
+     - [5:0] FIRST, [13:8] LAST sphere-table word
+   * - 0x0080 + 4k
+     - SPH_DATA[k], k = 0 to 7
+     - RW
+     - 0
+     - staging word, bits [32k+31:32k] of a sphere-table word
+   * - 0x00A0
+     - SPH_COMMIT
+     - WO
+     - 0
+     - [5:0] word address: writes the staging word into the sphere table
+
+Access rules
+~~~~~~~~~~~~
+
+* Configuration writes are those to MARGIN, LINK_COUNT, LINK[l] and
+  SPH_COMMIT. Each is passed to dispatch in the core domain, which grants it
+  only while the evaluator is not busy and issues no group until the write
+  has been performed. A granted write returns OKAY; a refused one returns
+  SLVERR and changes nothing. So a write either lands while no group is in
+  flight or has no effect.
+* A LINK[l] write with LAST < FIRST returns SLVERR and changes nothing.
+* CTRL, ORIGIN, SPH_DATA, ERROR, MISS_COUNT and DROP_COUNT can be written at
+  any time.
+* A CMD write with REFILL = 1 is checked and, if accepted, locks its slot in
+  one step. It is refused with SLVERR when the slot is not valid, a fill into
+  it has begun, or a refill is already pending. An accepted command captures
+  ORIGIN, clears WIN_VALID (dispatch issues no new group), waits until the
+  evaluator is not busy, drives the captured origin to the partitions,
+  broadcasts the slot and sets WIN_VALID (timing in the specification,
+  section Dispatch schedule). The slot is unlocked after its last broadcast
+  read. A CMD write with REFILL = 0 does nothing and returns OKAY.
+* Clearing ENABLE stops dispatch at the next group boundary: the group being
+  issued completes, and its result is sent. The pose buffer is emptied.
+* Counter increments and a clearing write in the same cycle: the write wins,
+  and the increment of that cycle is lost.
+* The B response of a configuration write or a CMD write comes once dispatch
+  or the refill logic has decided; other writes respond in the next
+  ``ctrl_clk`` cycle.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Pose buffer write and dispatch pose read, one cycle
+     - the read is performed; the write follows in the next cycle; dispatch
+       timing is unchanged (A + 6)
+   * - Sphere-table commit and dispatch read
+     - cannot meet: the commit is granted only while not busy, and blocks
+       issue until done
+   * - Tile fill and broadcast, same slot
+     - the fill waits until the slot's last broadcast read
+   * - Tile fill and broadcast, other slot
+     - both at full rate
+   * - Window write and bank lookup in a partition
+     - cannot meet: the broadcast starts only when not busy, and lookups of
+       the first group after it come after the last write
+   * - Credit return and group issue, one cycle
+     - both counted, the count is unchanged
+   * - Stray, duplicate or late pose
+     - accepted, dropped and counted; the stream continues
+   * - Two writes to the same pose slot and link
+     - the first is stored; the second is dropped and counted
+   * - CMD refill and a fill starting in the same cycle, same slot
+     - the fill's first beat counts as begun if it is written in that cycle
+       or before; the command is then refused, else the fill waits

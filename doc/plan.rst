@@ -1,0 +1,411 @@
+Graftonite-SDF specification
+============================
+
+Graftonite-SDF is the signed-distance-field collision evaluator of a
+trajectory-optimization motion-planning chip. For every body sphere at every
+waypoint it places the sphere from the streamed link pose, interpolates the
+distance field and its gradient at the sphere centre, applies a weighted hinge
+and sums cost and gradient per waypoint and link. The top level ``gsdf_top``
+holds dispatch, the tile buffer, the reduction tree and the control registers,
+and four copies of the hardened partition ``gsdf_part`` (``u_part0`` to
+``u_part3``, west to east) do the per-sphere work.
+
+The block is implemented in ASAP7 at 1.066 GHz (938 ps) on ``core_clk``. The
+control registers run on ``ctrl_clk`` (1876 ps), which is made outside the
+block by dividing ``core_clk`` by two, so that every rising edge of
+``ctrl_clk`` coincides with one of ``core_clk``. Ports and registers are
+specified in the interface specification (Graftonite-SDF interface, all
+sections).
+
+Throughput is two sphere evaluations per cycle. Each partition takes one
+sphere every two cycles, and the four partitions work in parallel on the four
+records of one sphere-table word. A full sphere table (64 words, 256 sphere
+slots) takes 128 cycles per waypoint and 8,192 cycles for 64 waypoints.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+   * - Length at ports and in memories (centre, translation, distance)
+     - signed Q8.8, voxel units, range -128 to +128 voxels
+     - 16
+   * - Rotation coefficient at the port
+     - signed Q2.14
+     - 16
+   * - Rotation coefficient in the partition
+     - signed Q2.(W_ROT-2)
+     - ``W_ROT``
+   * - World centre p, window position q, hinge excess e
+     - signed Q10.8 (q is carried with one more integer bit, see below)
+     - 18
+   * - Sphere radius
+     - unsigned Q4.4
+     - 8
+   * - Sphere weight
+     - unsigned integer, 0 is an empty slot
+     - 8
+   * - Hinge margin
+     - signed Q8.8
+     - 16
+   * - Window origin
+     - signed integer voxels, per axis
+     - 8
+   * - Cost sum
+     - unsigned, LSB 2^-8
+     - 32
+   * - Gradient sum
+     - signed, LSB 2^-8
+     - 32
+
+``W_ROT`` is a parameter of ``gsdf_part`` with a default of 12; 10 to 14 are
+supported. It is not overridden at the top.
+
+Pose word (192 bits, fields LSB first, 16 bits each): r00, r01, r02, r10, r11,
+r12, r20, r21, r22 (signed Q2.14), tx, ty, tz (signed Q8.8, world frame). Field
+k occupies bits [16k+15:16k].
+
+Pose tag (16 bits): [15:10] waypoint, [9:6] link, [5:0] iteration. The tag is
+echoed on the result.
+
+Sphere record (64 bits): [15:0] cx, [31:16] cy, [47:32] cz (signed Q8.8, link
+frame), [55:48] radius (unsigned Q4.4), [63:56] weight. A sphere-table word
+holds four records, record k in bits [64k+63:64k], and record k goes to
+partition k. A link's spheres are padded with empty slots (weight 0) to a
+multiple of four, so 64 words hold 256 sphere slots whatever the number of
+links.
+
+Result (128 bits): [31:0] cost (unsigned), [63:32] gx, [95:64] gy, [127:96] gz
+(signed). All four fields have an LSB of 2^-8 in units of weight times voxels
+(cost) and weight times Q8.8 distance per voxel (gradient).
+
+Arithmetic
+----------
+
+Every step below is exact in the stated width, and the reference model
+(``model/gsdf.py``) computes the same bits. ``>>>`` is an arithmetic shift to
+the right, which rounds toward minus infinity.
+
+Coefficient rounding
+   With S = 16 - W_ROT, each coefficient is r' = (r + 2^(S-1)) >>> S,
+   saturated to the signed W_ROT-bit range. Only r = 0x7FFF and its
+   neighbours reach the saturation.
+
+Transform
+   For each axis i, acc_i = r'_i0 * cx + r'_i1 * cy + r'_i2 * cz (exact).
+   p_i = ((acc_i + 2^(W_ROT-3)) >>> (W_ROT-2)) + t_i, saturated to 18 bits
+   signed. p is Q10.8.
+
+Window position
+   q_i = p_i - (origin_i * 256), exact in 19 bits. The base cell is
+   b_i = q_i >>> 8 and the fraction is f_i = q_i[7:0] (unsigned, value
+   f_i / 256).
+
+Range check
+   The sphere lies in the window when 0 <= bx <= 30, 0 <= by <= 14 and
+   0 <= bz <= 14. A sphere outside the window contributes nothing. If its
+   weight is not 0 it is counted as a miss. A sphere of weight 0 is never
+   counted.
+
+Corners
+   V[dz][dy][dx], each 0 or 1, is the window voxel (bx+dx, by+dy, bz+dz),
+   signed Q8.8.
+
+Interpolation (eleven products)
+   For each (dz, dy):
+   d[dz][dy] = V[dz][dy][1] - V[dz][dy][0] (17 bits) and
+   a[dz][dy] = V[dz][dy][0] + ((d[dz][dy] * fx) >>> 8) (16 bits).
+
+   For each dz:
+   b[dz] = a[dz][0] + (((a[dz][1] - a[dz][0]) * fy) >>> 8) (16 bits),
+   gxz[dz] = d[dz][0] + (((d[dz][1] - d[dz][0]) * fy) >>> 8) (17 bits),
+   gyz[dz] = a[dz][1] - a[dz][0] (17 bits).
+
+   D = b[0] + (((b[1] - b[0]) * fz) >>> 8) (16 bits),
+   Gx = gxz[0] + (((gxz[1] - gxz[0]) * fz) >>> 8),
+   Gy = gyz[0] + (((gyz[1] - gyz[0]) * fz) >>> 8),
+   Gz = b[1] - b[0] (each 17 bits).
+
+   Each lerp result lies between its two inputs, because the fraction is
+   below one and the shift rounds down, so the widths above hold for every
+   input and no step saturates.
+
+Hinge (four products)
+   e = radius * 16 + margin - D, exact in 18 bits: its range is -65,535 to
+   +69,615, inside Q10.8, so e cannot wrap. The sphere is active when it is
+   in the window, its weight is not 0 and e > 0. Then
+   cost = weight * e (25 bits unsigned) and g_axis = -(weight * G_axis)
+   (26 bits signed). Otherwise all four are 0.
+
+Partial sums
+   Each partition sums cost and g over the spheres of one group (one link at
+   one waypoint). A group has at most 64 spheres per partition, so a partial
+   cost is below 1,136,116,801 and a partial gradient is within
+   +-1,069,531,200. Both fit in 32 bits without saturation, and the partition
+   sums exactly.
+
+Reduction
+   The top adds the four partial sums as (P0 + P1) + (P2 + P3). The first
+   level is exact in 32 bits (cost below 2^32, gradient within +-2^31 - 1).
+   The second level saturates: cost to 0 to 2^32 - 1, each gradient to
+   -2^31 to 2^31 - 1. The miss counts of the four partitions are added to the
+   MISS_COUNT register (interface specification, control registers).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents and address
+   * - Window bank
+     - ``fakeram_256x64``
+     - 8 per partition
+     - bank (px, py, pz) holds voxels (2i+px, 2j+py, 2k+pz); word
+       {k[2:0], j[2:0], a[1:0]} holds i = 4a to 4a+3, voxel i[1:0] in bits
+       [16m+15:16m] with m = i[1:0]
+   * - Tile
+     - ``fakeram7_256x256``
+     - 4
+     - tiles T0, T1 form window slot A, T2, T3 slot B; the second tile of a
+       slot covers x + 16
+   * - Sphere table
+     - ``fakeram7_64x256``
+     - 1
+     - word w holds four sphere records
+   * - Pose buffer
+     - ``fakeram7_64x256``
+     - 1
+     - address {waypoint[1:0], link[3:0]}; bits [191:0] pose, [207:192] tag
+
+Every macro sits behind a wrapper (``gsdf_sram_256x64``,
+``gsdf_sram_256x256``, ``gsdf_sram_64x256``). The macros are single-ported;
+a read returns the word stored before a write in the same cycle, with the
+read data valid in the cycle after the address.
+
+Window voxel (x, y, z), with x in 0 to 31 and y, z in 0 to 15, is in bank
+(x[0], y[0], z[0]) at address {z[3:1], y[3:1], x[4:3]}, lane x[2:1].
+
+A lookup with base cell (bx, by, bz) reads all eight banks at once. Bank
+(px, py, pz) supplies the corner whose coordinate has parity px in x, and so
+on: its x index is i = (bx >>> 1) + (bx[0] & ~px), and likewise in y and z.
+The eight corners of a cell therefore always fall in eight different banks.
+
+Tile word n of a slot (n = 0 to 511) holds 16 voxels of one z plane: tile
+t = n[8], z = n[7:4], j = n[3:1], h = n[0]. Voxel (x = 16t + 8h + u,
+y = 2j + v, z), with u in 0 to 7 and v in 0 to 1, is in bits
+[16(8v+u)+15 : 16(8v+u)]. A slot is filled from the stream and broadcast to
+the partitions in this order.
+
+Window broadcast
+   Beat n of a broadcast writes four banks of every partition at one address.
+   The window bus carries ``win_zodd`` = z[0], ``win_addr`` =
+   {z[3:1], j, 2t + h} and ``win_data``, where bank word (px, py) is in
+   bits [64(2py+px)+63 : 64(2py+px)] and its lane m holds tile voxel
+   u = 2m + px, v = py.
+
+Partition
+---------
+
+The partition takes one operand every two cycles at most. An operand is a
+sphere record with the group's pose and tag (``op_*`` ports). Operands of one
+group arrive in sphere-table order, and ``op_last`` marks the group's last
+operand. The pose and tag are held constant on the bus for the whole group.
+
+The partition result (``part_res_valid``, ``part_res_data``,
+``part_res_tag``, ``part_res_miss``) is valid for one cycle exactly
+L_PART = 22 cycles after the cycle in which the group's last operand is at
+the partition pins. ``part_res_miss`` is the number of the group's spheres in
+this partition that were out of the window with a weight that is not 0.
+
+Pipeline, one stage per cycle (cycle 0 is the cycle in which the operand is
+at the pins); the multipliers are shared by the two cycles of each operand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Stage
+   * - 0
+     - operand capture (input registers)
+   * - 1
+     - coefficient rounding, pose register
+   * - 2 to 4
+     - transform, 9 products on 5 multipliers
+   * - 5
+     - window offset and range check
+   * - 6
+     - bank addresses, formed beside the banks
+   * - 7
+     - bank read
+   * - 8
+     - lane select beside each bank
+   * - 9
+     - corner select, three swap stages on parity, registered
+   * - 10 to 17
+     - interpolation, 11 products on 6 multipliers
+   * - 18 to 20
+     - hinge, 4 products on 2 multipliers
+   * - 21
+     - link accumulator
+   * - 22
+     - result register at the pins
+
+The stage table gives the schedule the RTL is built to. Only L_PART and the
+lookup rule below are visible at the partition pins.
+
+Window writes and lookups
+   A window beat at the pins in cycle t is written to its banks at the clock
+   edge that ends cycle t + 1. An operand at the pins in cycle t reads the
+   banks no earlier than the edge that ends cycle t + 7. The top never sends
+   window beats and operands to a partition in the same cycle; if it did, the
+   write would be performed and the lookup would read undefined data.
+
+Top level
+---------
+
+Units: ``pose_in`` (west stream into the pose buffer), ``sph_tab`` (sphere
+table), ``dispatch`` (sequencer and link table), ``tile_fill`` (stream into
+the tile SRAMs), ``win_bcast`` (tile SRAM to the partitions), ``op_bcast``
+(operand bus and its stations), ``reduce`` (four-input tree), ``res_out``
+(output register and credit counter), ``traj_pipe`` (pass-through) and ``csr``
+(AXI4-Lite on ``ctrl_clk``).
+
+Cycle numbering: an event "in cycle t" is sampled by the ``core_clk`` rising
+edge that ends cycle t. An AXI4-Lite write takes effect in the core cycle
+whose ending edge is the ``ctrl_clk`` edge at which both its address and its
+data have been accepted. That cycle is called the write's cycle below.
+
+Dispatch schedule
+~~~~~~~~~~~~~~~~~
+
+Groups are taken in order: for waypoint w = 0 to 63, and again from 0, for
+link l = 0 to LINK_COUNT - 1, the group (w, l) covers sphere-table words
+LINK[l].FIRST to LINK[l].LAST, N = LAST - FIRST + 1 words. A group reads its
+words in consecutive even offsets: word k of the group is read in cycle
+I + 2k, where I is the group's issue cycle. The group's last read is in cycle
+I + 2N - 2.
+
+Group g (counted from 0 since reset) issues in the earliest cycle I(g) that
+satisfies all of:
+
+* I(g) >= I(g-1) + 2 N(g-1), the previous group has read all its words;
+* I(g) >= A(g) + 6, where A(g) is the cycle in which its pose was accepted at
+  the west port;
+* I(g) >= K(g) + 3, where K(g) is the cycle of the (g+1)-th ``res_credit``
+  pulse since reset;
+* I(g) >= E + 3, where E is the cycle of the CTRL write that set ENABLE (for
+  the first group after it), and the enable has not been cleared by a write
+  in a cycle before I(g) - 2;
+* the window is valid (below), and no configuration write is being
+  performed (interface specification, access rules).
+
+The pose of each group is read from the pose buffer in cycle I(g) - 1.
+
+Operand path
+   The sphere-table word read in cycle R is at every partition's pins in
+   cycle R + 3 (SRAM read, operand assembly register, one station).
+
+Result path
+   A partition result in cycle T is at the east port in cycle T + 4 (result
+   station, two reduction levels, output register). The result of group g
+   therefore leaves in cycle I(g) + 2N(g) - 2 + L_TOP, with
+   L_TOP = 3 + L_PART + 4 = 29 cycles, within the 34 cycles that the
+   requirements allow.
+
+Busy
+   The evaluator is busy from the cycle after a group issues until the cycle
+   in which the last issued group's partial results are at the partitions'
+   pins (cycle R_last + 3 + L_PART).
+
+Refill
+   A refill command accepted in cycle C while the evaluator is not busy reads
+   beat 0 from the tile SRAMs in cycle B0 = C + 2 and beat n in cycle B0 + n.
+   If the evaluator is busy, B0 is two cycles after busy ends. Beat n is at
+   the partition pins in cycle B0 + n + 3 and written at the edge ending
+   B0 + n + 4. The window becomes valid for dispatch in cycle B0 + 509, so the
+   first group after a refill issues no earlier than B0 + 509. Its first
+   lookup is no earlier than the edge ending B0 + 509 + 3 + 7 = B0 + 519,
+   after the last write at the edge ending B0 + 515. From the command to the
+   first read of the new window takes 511 cycles when the pipeline is idle.
+   The new origin reaches the partitions' ``cfg_origin_*`` pins in cycle
+   B0, before any lookup in the new window.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+From the sphere-table read of a group's last word to its result at the east
+port, without backpressure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - SRAM read, operand assembly, operand station
+     - 3
+   * - partition, pins to pins
+     - 22
+   * - result station, two reduction levels, output register
+     - 4
+   * - total (limit 34)
+     - 29
+
+Pass-through
+~~~~~~~~~~~~
+
+``traj_in`` passes through two register stations, the first about a third of
+the way across the band and the second about two thirds, to ``traj_out``.
+A value on ``traj_in`` in cycle t is on ``traj_out`` in cycle t + 2. The
+stations have no reset and no clock gate and are scan-chained like any other
+register. ``traj_in[k]`` and ``traj_out[k]`` sit at the same y position on
+the west and east edges.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 938 ps
+     - port, pin at the centre of the north edge
+   * - ``ctrl_clk``
+     - 1876 ps
+     - port, divided from ``core_clk`` outside, rising edges coincident
+   * - both, mode ``shift``
+     - 10 ns
+     - ports, ``scan_en`` = 1, ``scan_mode`` = 1
+
+Setup uncertainty is 28 ps and hold uncertainty 10 ps. Timing is signed off
+at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold.
+
+``rst_n`` is active low and synchronous to ``core_clk``. It resets both
+domains; there is no reset of one domain alone. Every register that holds
+control state has a synchronous reset; datapath registers that are qualified
+by a valid bit have none. The minimum reset pulse is 4 ``core_clk`` cycles,
+which covers two ``ctrl_clk`` edges, so that both domains see it. While
+``rst_n`` is low and in the first cycle after it rises, ``pose_ready``,
+``tile_tready``, ``res_valid`` and every AXI4-Lite ready and valid output are
+0.
+
+Test
+----
+
+Full scan with clock gating. Every flip-flop but the SRAMs' is on a chain.
+Clock gates use the ICG wrapper ``gsdf_icg``, whose test enable is
+``scan_mode``. The partition has two chains (``scan_in[1:0]``,
+``scan_out[1:0]``). The top has twelve: chains 2k and 2k+1 are those of
+``u_partk``, chains 8 to 10 are the top's ``core_clk`` registers and chain 11
+its ``ctrl_clk`` registers, so that no chain mixes clocks. Shift runs at
+100 MHz on both clock ports.
