@@ -225,38 +225,43 @@ L_PART = 22 cycles after the cycle in which the group's last operand is at
 the partition pins. ``part_res_miss`` is the number of the group's spheres in
 this partition that were out of the window with a weight that is not 0.
 
-Pipeline, one stage per cycle (cycle 0 is the cycle in which the operand is
-at the pins); the multipliers are shared by the two cycles of each operand:
+Pipeline (cycle 0 is the cycle in which the operand is at the pins; a
+register named ``*_sN`` in the RTL is loaded at the edge that ends cycle N).
+The multipliers are shared by the two cycles of each operand:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Stage
    * - 0
-     - operand capture (input registers)
+     - operand capture; the pose and tag load on the group's first operand
    * - 1
-     - coefficient rounding, pose register
+     - coefficient rounding and saturation into the pose register
    * - 2 to 4
-     - transform, 9 products on 5 multipliers
+     - transform: 9 products on 5 multipliers over cycles 2 and 3, sums in
+       cycles 3 and 4
    * - 5
-     - window offset and range check
+     - saturation of p, window offset, range check, fractions, miss flag
    * - 6
-     - bank addresses, formed beside the banks
+     - bank addresses with the parity carry, formed beside each bank; a
+       window beat takes priority
    * - 7
      - bank read
    * - 8
      - lane select beside each bank
    * - 9
-     - corner select, three swap stages on parity, registered
-   * - 10 to 17
-     - interpolation, 11 products on 6 multipliers
-   * - 18 to 20
-     - hinge, 4 products on 2 multipliers
-   * - 21
-     - link accumulator
+     - corner select, three swap stages on bx[0], by[0], bz[0]
+   * - 10 to 18
+     - interpolation: differences in cycle 10, 11 products on 6 multipliers
+       in cycles 11 to 17, D in cycle 18
+   * - 19 to 20
+     - hinge: e and its sign in cycle 19, 4 products on 2 multipliers in
+       cycles 19 and 20
+   * - 20 to 21
+     - link accumulator; the partial-sum registers drive the result pins
    * - 22
-     - result register at the pins
+     - result at the pins
 
 The stage table gives the schedule the RTL is built to. Only L_PART and the
 lookup rule below are visible at the partition pins.

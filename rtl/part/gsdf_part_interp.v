@@ -1,0 +1,260 @@
+module gsdf_part_interp (
+    input  wire         clk,
+    input  wire         valid_7,
+    input  wire [18:9]  stage_valid,
+    input  wire [127:0] corner_s9,
+    input  wire [23:0]  fraction_s5,
+    output reg  [16:0]  gx_s17,
+    output reg  [16:0]  gy_s17,
+    output reg  [16:0]  gz_s18,
+    output reg  [15:0]  distance_s18
+);
+
+    // fractions, each kept for the two cycles of its products
+    reg [23:0] fraction_s7;
+    reg [23:0] fraction_s9;
+    reg [7:0]  fx_s10;
+    reg [15:0] fyz_s11;
+    reg [7:0]  fy_s12;
+    reg [7:0]  fz_s13;
+    reg [7:0]  fz_s15;
+
+    always @(posedge clk) begin
+        fx_s10 <= fraction_s9[7:0];
+        fy_s12 <= fyz_s11[7:0];
+    end
+
+    always @(posedge clk) begin
+        if (valid_7)
+            fraction_s7 <= fraction_s5;
+        if (stage_valid[9])
+            fraction_s9 <= fraction_s7;
+        if (stage_valid[11])
+            fyz_s11 <= fraction_s9[23:8];
+        if (stage_valid[13])
+            fz_s13 <= fyz_s11[15:8];
+        if (stage_valid[15])
+            fz_s15 <= fz_s13;
+    end
+
+    wire signed [8:0] fx = {1'b0, fx_s10};
+    wire signed [8:0] fy = {1'b0, fy_s12};
+    wire signed [8:0] fz = {1'b0, fz_s15};
+
+    // corners v[dz][dy][dx]
+    wire signed [15:0] v000 = corner_s9[16*0 +: 16];
+    wire signed [15:0] v001 = corner_s9[16*1 +: 16];
+    wire signed [15:0] v010 = corner_s9[16*2 +: 16];
+    wire signed [15:0] v011 = corner_s9[16*3 +: 16];
+    wire signed [15:0] v100 = corner_s9[16*4 +: 16];
+    wire signed [15:0] v101 = corner_s9[16*5 +: 16];
+    wire signed [15:0] v110 = corner_s9[16*6 +: 16];
+    wire signed [15:0] v111 = corner_s9[16*7 +: 16];
+
+    // stage 10: x differences d[dz][dy]
+    reg signed [16:0] d00_s10;
+    reg signed [16:0] d01_s10;
+    reg signed [16:0] d10_s10;
+    reg signed [16:0] d11_s10;
+
+    always @(posedge clk) begin
+        d00_s10 <= v001 - v000;
+        d01_s10 <= v011 - v010;
+        d10_s10 <= v101 - v100;
+        d11_s10 <= v111 - v110;
+    end
+
+    // stage 11: low corners in x
+    reg signed [15:0] v000_s11;
+    reg signed [15:0] v010_s11;
+    reg signed [15:0] v100_s11;
+    reg signed [15:0] v110_s11;
+
+    always @(posedge clk)
+        if (stage_valid[11]) begin
+            v000_s11 <= v000;
+            v010_s11 <= v010;
+            v100_s11 <= v100;
+            v110_s11 <= v110;
+        end
+
+    // stages 11 and 12: d[dz][0] * fx, then d[dz][1] * fx
+    wire [16:0] product_0;
+    wire [16:0] product_1;
+
+    gsdf_mul #(
+        .WIDTH_A (17),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_0 (
+        .clk     (clk),
+        .a       (stage_valid[12] ? d01_s10 : d00_s10),
+        .b       (fx),
+        .product (product_0)
+    );
+
+    gsdf_mul #(
+        .WIDTH_A (17),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_1 (
+        .clk     (clk),
+        .a       (stage_valid[12] ? d11_s10 : d10_s10),
+        .b       (fx),
+        .product (product_1)
+    );
+
+    // stage 12: a[dz][0], y difference of d
+    reg signed [15:0] a0_s12;
+    reg signed [15:0] a1_s12;
+    reg signed [16:0] d00_s12;
+    reg signed [16:0] d10_s12;
+    reg signed [17:0] dd0_s12;
+    reg signed [17:0] dd1_s12;
+
+    always @(posedge clk)
+        if (stage_valid[12]) begin
+            a0_s12 <= v000_s11 + $signed(product_0[15:0]);
+            a1_s12 <= v100_s11 + $signed(product_1[15:0]);
+            d00_s12 <= d00_s10;
+            d10_s12 <= d10_s10;
+        end
+
+    always @(posedge clk) begin
+        dd0_s12 <= d01_s10 - d00_s10;
+        dd1_s12 <= d11_s10 - d10_s10;
+    end
+
+    // stage 13: gyz[dz] = a[dz][1] - a[dz][0], with a[dz][1] formed in the same sum
+    reg signed [16:0] gyz0_s13;
+    reg signed [16:0] gyz1_s13;
+
+    always @(posedge clk)
+        if (stage_valid[13]) begin
+            gyz0_s13 <= v010_s11 + $signed(product_0) - a0_s12;
+            gyz1_s13 <= v110_s11 + $signed(product_1) - a1_s12;
+        end
+
+    // stages 13 and 14: dd[dz] * fy, then gyz[dz] * fy
+    wire [16:0] product_2;
+    wire [16:0] product_3;
+
+    gsdf_mul #(
+        .WIDTH_A (18),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_2 (
+        .clk     (clk),
+        .a       (stage_valid[14] ? gyz0_s13 : dd0_s12),
+        .b       (fy),
+        .product (product_2)
+    );
+
+    gsdf_mul #(
+        .WIDTH_A (18),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_3 (
+        .clk     (clk),
+        .a       (stage_valid[14] ? gyz1_s13 : dd1_s12),
+        .b       (fy),
+        .product (product_3)
+    );
+
+    // stage 14: gxz[dz], z difference of gyz
+    reg signed [16:0] gxz0_s14;
+    reg signed [16:0] gxz1_s14;
+    reg signed [17:0] gyz_diff_s14;
+    reg signed [15:0] a0_s14;
+    reg signed [15:0] a1_s14;
+
+    always @(posedge clk)
+        if (stage_valid[14]) begin
+            gxz0_s14 <= d00_s12 + $signed(product_2);
+            gxz1_s14 <= d10_s12 + $signed(product_3);
+        end
+
+    always @(posedge clk) begin
+        gyz_diff_s14 <= gyz1_s13 - gyz0_s13;
+        a0_s14 <= a0_s12;
+        a1_s14 <= a1_s12;
+    end
+
+    // stage 15: b[dz], z difference of gxz
+    reg signed [15:0] b0_s15;
+    reg signed [15:0] b1_s15;
+    reg signed [16:0] gyz0_s15;
+    reg signed [17:0] gxz_diff_s15;
+
+    always @(posedge clk)
+        if (stage_valid[15]) begin
+            b0_s15 <= a0_s14 + $signed(product_2[15:0]);
+            b1_s15 <= a1_s14 + $signed(product_3[15:0]);
+            gyz0_s15 <= gyz0_s13;
+        end
+
+    always @(posedge clk)
+        gxz_diff_s15 <= gxz1_s14 - gxz0_s14;
+
+    // stage 16: Gz = b[1] - b[0]
+    reg signed [16:0] gz_s16;
+    reg signed [16:0] gxz0_s16;
+
+    always @(posedge clk) begin
+        gz_s16 <= b1_s15 - b0_s15;
+        gxz0_s16 <= gxz0_s14;
+    end
+
+    // stages 16 and 17: gxz and gyz differences * fz, then Gz * fz
+    wire [16:0] product_4;
+    wire [16:0] product_5;
+
+    gsdf_mul #(
+        .WIDTH_A (18),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_4 (
+        .clk     (clk),
+        .a       (stage_valid[17] ? gz_s16 : gxz_diff_s15),
+        .b       (fz),
+        .product (product_4)
+    );
+
+    gsdf_mul #(
+        .WIDTH_A (18),
+        .WIDTH_B (9),
+        .LSB     (8),
+        .MSB     (24)
+    ) u_mul_5 (
+        .clk     (clk),
+        .a       (gyz_diff_s14),
+        .b       (fz),
+        .product (product_5)
+    );
+
+    // stage 17: Gx, Gy
+    reg signed [15:0] b0_s17;
+
+    always @(posedge clk)
+        if (stage_valid[17]) begin
+            gx_s17 <= gxz0_s16 + $signed(product_4);
+            gy_s17 <= gyz0_s15 + $signed(product_5);
+        end
+
+    always @(posedge clk)
+        b0_s17 <= b0_s15;
+
+    // stage 18: distance D
+    always @(posedge clk)
+        distance_s18 <= b0_s17 + $signed(product_4[15:0]);
+
+    always @(posedge clk)
+        if (stage_valid[18])
+            gz_s18 <= gz_s16;
+
+endmodule
