@@ -217,17 +217,21 @@ Every accepted pose is either stored or dropped:
   links, waypoints outside the four awaited, duplicates and late copies of
   poses already evaluated.
 
-After reset, and after every write that sets ENABLE, the buffer is not
-synchronised: poses are dropped and counted until a pose for waypoint 0 and
-link 0 arrives, which is stored and synchronises the buffer. A write that
-clears ENABLE empties the buffer, and dispatch restarts at waypoint 0 when it
-is enabled again.
+After reset, and after every CTRL write that changes ENABLE, the buffer is
+empty and not synchronised: poses are dropped and counted until a pose for
+waypoint 0 and link 0 arrives, which is stored and synchronises the buffer.
+Poses accepted in the write's cycle or before are discarded with the buffer,
+and dispatch restarts at waypoint 0, link 0. While ENABLE is 0 the buffer
+still synchronises and stores poses, but dispatch issues nothing. A CTRL
+write that leaves ENABLE unchanged does nothing.
 
 ``pose_ready`` is 0 in a cycle when the next expected pose (the one after the
 last stored pose in stream order) belongs to a waypoint that is not awaited,
 so that a source that runs ahead waits rather than losing poses. It is also 0
 in reset and in the first cycle after it, and while the buffer's write queue
-is full. A write into the pose buffer that meets a dispatch read of it waits
+is full. The queue is a capture register and one write register, which
+accept two poses in three cycles at the least, enough for one-word groups at
+full rate. A write into the pose buffer that meets a dispatch read of it waits
 one cycle; the read is performed first. The pose is usable by dispatch in the
 cycle that the dispatch schedule gives (A + 6) in every case.
 
@@ -379,9 +383,23 @@ Access rules
   issued completes, and its result is sent. The pose buffer is emptied.
 * Counter increments and a clearing write in the same cycle: the write wins,
   and the increment of that cycle is lost.
-* The B response of a configuration write or a CMD write comes once dispatch
-  or the refill logic has decided; other writes respond in the next
-  ``ctrl_clk`` cycle.
+* A configuration write of cycle X is granted in cycle X + 1 only when no
+  group is in flight, which is from the cycle before a group's issue (its
+  pose read) to 25 cycles after its last sphere-table read. A granted write
+  is performed at the edge ending X + 1 (a sphere-table commit by an SRAM
+  write in cycle X + 2), and no group issues in cycle X + 3.
+* A CMD write of cycle C is checked in cycle C + 1. Whether accepted or
+  refused, no group issues in cycle C + 3. An accepted command clears
+  WIN_VALID from cycle C + 2, and REFILL_PENDING and the slot's lock last
+  from C + 2 to the last broadcast read in cycle B0 + 511.
+* A first tile beat accepted while its slot is locked, or while a CMD write
+  is being checked, drops ``tile_tready`` for one cycle.
+* Writes to ID, STATUS and ORIGIN_ACTIVE return SLVERR. Reads of CMD and
+  SPH_COMMIT return 0 with OKAY. An address that is not a multiple of 4 is
+  outside the map.
+* The B response of a configuration write or a CMD write comes once the core
+  domain has decided, in cycle X + 3 at the earliest; other writes respond in
+  the next ``ctrl_clk`` cycle. A LINK_COUNT write above 16 returns SLVERR.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
