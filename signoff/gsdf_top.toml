@@ -1,0 +1,19 @@
+include = "signoff/gsdf_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[files]
+synth = "build/gsdf_top/synth.v"
+odb = "build/gsdf_top/final.odb"
+gds = "build/gsdf_top/final.gds"
