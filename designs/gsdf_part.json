@@ -14,7 +14,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": ["+test=random", "+test=field", "+test=extremes", "+test=miss", "+test=oneword",
-                 "+test=full", "+test=refill", "+test=reset", "+test=wrot", "+test=gaps"]
+                 "+test=full", "+test=refill", "+test=reset", "+test=wrot", "+test=gaps",
+                 "+test=order", "+test=pose"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gsdf.py",

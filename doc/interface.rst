@@ -172,7 +172,8 @@ All partition ports are on its north edge and on ``core_clk``.
    * - ``op_pose``, ``op_sphere``, ``op_tag``
      - in
      - 192, 64, 16
-     - pose (held for the group), sphere record, tag (held for the group)
+     - pose, sphere record, tag; pose and tag are taken with the group's
+       first operand and ignored on its later ones
    * - ``win_valid``, ``win_zodd``, ``win_addr``, ``win_data``
      - in
      - 1, 1, 8, 256

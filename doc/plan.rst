@@ -217,7 +217,8 @@ Partition
 The partition takes one operand every two cycles at most. An operand is a
 sphere record with the group's pose and tag (``op_*`` ports). Operands of one
 group arrive in sphere-table order, and ``op_last`` marks the group's last
-operand. The pose and tag are held constant on the bus for the whole group.
+operand. The top holds the pose and tag constant on the bus for the whole
+group, and the partition takes them with the group's first operand only.
 
 The partition result (``part_res_valid``, ``part_res_data``,
 ``part_res_tag``, ``part_res_miss``) is valid for one cycle exactly
@@ -267,8 +268,10 @@ The stage table gives the schedule the RTL is built to. Only L_PART and the
 lookup rule below are visible at the partition pins.
 
 Window writes and lookups
-   A window beat at the pins in cycle t is written to its banks at the clock
-   edge that ends cycle t + 1. An operand at the pins in cycle t reads the
+   Each window beat carries its own bank address, and the partition writes
+   it to its four banks whatever the order of the beats. Addresses that no
+   beat writes keep their contents. A window beat at the pins in cycle t is
+   written to its banks at the clock edge that ends cycle t + 1. An operand at the pins in cycle t reads the
    banks no earlier than the edge that ends cycle t + 7. The top never sends
    window beats and operands to a partition in the same cycle; if it did, the
    write would be performed and the lookup would read undefined data.

@@ -30,6 +30,8 @@ class Run:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        self.noise = random.Random(seed + 1000)
+        self.other_pose = 0
         self.commands = []
         self.expected = []
         self.pending = []
@@ -55,20 +57,36 @@ class Run:
         self.command(CONFIG, payload=payload)
         self.cycle += 1
 
-    def load(self, window, gaps=None):
+    # numbers lists the beats to send, in order; beats not sent keep the old window
+    def load(self, window, gaps=None, numbers=None):
         assert self.cycle > self.last_due
-        self.window = window
-        for n, (zodd, address, data) in enumerate(gsdf.window_beats(gsdf.tile_words(window))):
-            gap = gaps(n) if gaps else 0
+        beats = gsdf.window_beats(gsdf.tile_words(window))
+        numbers = list(range(512)) if numbers is None else list(numbers)
+        if len(set(numbers)) == 512:
+            self.window = window
+        else:
+            self.window = merge_window(self.window, window, set(numbers))
+        for k, n in enumerate(numbers):
+            zodd, address, data = beats[n]
+            gap = gaps(k) if gaps else 0
             self.command(WINDOW, gap, zodd, address << 256 | data)
             self.cycle += 1 + gap
 
-    def group(self, pose, records, tag, gaps=None, complete=True):
+    # pose and tag for the later operands of a group, which the partition must ignore
+    def noise_later(self):
+        noise = self.noise
+        return lambda k: ([noise.randrange(-32768, 32768) for _ in range(12)], noise.randrange(1 << 16))
+
+    def group(self, pose, records, tag, gaps=None, complete=True, later=None):
         pose_word = gsdf.pack_pose(pose)
         for k, record in enumerate(records):
             last = int(complete and k == len(records) - 1)
             gap = gaps(k) if gaps else 0
-            payload = pose_word << 80 | gsdf.pack_record(record) << 16 | tag
+            bus_pose, bus_tag = later(k) if later and k > 0 else (pose, tag)
+            bus_word = gsdf.pack_pose(bus_pose)
+            if (bus_word, bus_tag) != (pose_word, tag):
+                self.other_pose += 1
+            payload = bus_word << 80 | gsdf.pack_record(record) << 16 | bus_tag
             self.command(OPERAND, gap, last, payload)
             if last:
                 self.last_due = self.cycle + gsdf.L_PART
@@ -129,7 +147,7 @@ class Run:
                 word = miss << 144 | tag << 128 | gsdf.pack_result(cost, gx, gy, gz)
                 out.write(f"{word:038x}\n")
         print(f"{self.name}: {len(self.commands)} commands, {self.operands} operands "
-              f"({self.active} active, {self.misses} missed), "
+              f"({self.active} active, {self.misses} missed, {self.other_pose} with another pose or tag), "
               f"{len(results)} results, {self.killed} killed by reset, about {self.cycle} cycles")
 
 
@@ -218,7 +236,11 @@ def sweep(run, cells, frac_choice):
         records.append(record(cell_centre(pose, cell, frac, run.origin), rng.randrange(128, 256),
                               rng.randrange(1, 256)))
     for start in range(0, len(records), 64):
-        run.group(pose, records[start:start + 64], rng.randrange(1 << 16))
+        run.group(pose, records[start:start + 64], rng.randrange(1 << 16), later=sometimes_noise(run))
+
+
+def sometimes_noise(run):
+    return run.noise_later() if run.noise.random() < 0.5 else None
 
 
 def random_groups(run, count, sizes=(1, 64), gap_choice=None, inside=0.85):
@@ -227,7 +249,8 @@ def random_groups(run, count, sizes=(1, 64), gap_choice=None, inside=0.85):
         pose = random_pose(run)
         size = rng.choice((sizes[0], sizes[1], rng.randrange(sizes[0], sizes[1] + 1)))
         gaps = (lambda k: gap_choice(rng)) if gap_choice else None
-        run.group(pose, random_records(run, pose, size, inside), rng.randrange(1 << 16), gaps)
+        run.group(pose, random_records(run, pose, size, inside), rng.randrange(1 << 16), gaps,
+                  later=sometimes_noise(run))
 
 
 def random_origin(rng):
@@ -236,6 +259,22 @@ def random_origin(rng):
 
 def full_window(rng):
     return gsdf.random_window(rng, "full")
+
+
+def beat_number(x, y, z):
+    return (x >> 4) << 8 | z << 4 | (y >> 1) << 1 | (x >> 3) & 1
+
+
+def beat_voxels(n):
+    t, z, j, h = n >> 8, (n >> 4) & 15, (n >> 1) & 7, n & 1
+    return [(16 * t + 8 * h + u, 2 * j + v, z) for v in range(2) for u in range(8)]
+
+
+def merge_window(old, new, sent):
+    old_voxel = gsdf.voxel_reader(old)
+    new_voxel = gsdf.voxel_reader(new)
+    return [[[(new_voxel if beat_number(x, y, z) in sent else old_voxel)(x, y, z) for z in range(16)]
+             for y in range(16)] for x in range(32)]
 
 
 def smooth_window(rng):
@@ -303,7 +342,7 @@ def run_field():
             size = rng.randrange(1, 65)
             records = [record(aim(pose, target(run, rng, 0.95), rng), rng.randrange(8, 64), rng.randrange(1, 256))
                        for _ in range(size)]
-            run.group(pose, records, rng.randrange(1 << 16))
+            run.group(pose, records, rng.randrange(1 << 16), later=sometimes_noise(run))
     return run
 
 
@@ -440,7 +479,7 @@ def run_miss():
         if not records:
             records.append(record(inside_point(), 255, 0))
         rng.shuffle(records)
-        result = run.group(pose, records, rng.randrange(1 << 16))
+        result = run.group(pose, records, rng.randrange(1 << 16), later=sometimes_noise(run))
         assert result[4] == misses
 
     for _ in range(12):
@@ -627,8 +666,74 @@ def run_gaps():
         pose = random_pose(run)
         size = rng.choice((1, 2, 3, 64, rng.randrange(1, 65)))
         run.group(pose, random_records(run, pose, size), rng.randrange(1 << 16),
-                  gaps=lambda k: rng.choice((0, 0, 0, 1, 1, 2, 3, 5, 8, 21, 30, 60)))
+                  gaps=lambda k: rng.choice((0, 0, 0, 1, 1, 2, 3, 5, 8, 21, 30, 60)), later=sometimes_noise(run))
         run.idle(rng.choice((0, 0, 1, 2, 3, 7, 19, 40)))
+    return run
+
+
+def near_cells(rng, numbers, count):
+    cells = []
+    for _ in range(count):
+        x, y, z = rng.choice(beat_voxels(rng.choice(numbers)))
+        cell = (x - rng.randrange(2), y - rng.randrange(2), z - rng.randrange(2))
+        cells.append(tuple(max(0, min(limit, value)) for value, limit in zip(cell, gsdf.BASE_LIMIT)))
+    return cells
+
+
+def run_order():
+    run = Run("order", 11)
+    rng = run.rng
+    run.config(random_origin(rng), 32767)
+    run.load(full_window(rng), numbers=range(511, -1, -1))
+    sweep(run, even_cells(), lambda r: r.randrange(1, 256))
+    run.drain()
+    numbers = list(range(512))
+    rng.shuffle(numbers)
+    run.load(full_window(rng), gaps=lambda k: rng.choice((0, 0, 0, 1, 2)), numbers=numbers)
+    sweep(run, odd_cells(), lambda r: r.randrange(1, 256))
+
+    # partial refills of z-even beats, z-odd beats and both, the last with a second write of half its beats
+    for parity in (0, 1, None):
+        run.drain()
+        numbers = [n for n in range(512) if rng.random() < 0.25 and parity in (None, (n >> 4) & 1)]
+        rng.shuffle(numbers)
+        run.load(full_window(rng), numbers=numbers)
+        if parity is None:
+            run.load(full_window(rng), numbers=rng.sample(numbers, len(numbers) // 2))
+        sweep(run, near_cells(rng, numbers, 256), lambda r: r.randrange(1, 256))
+    run.drain()
+    run.config(run.origin, rng.randrange(-4096, 4096))
+    random_groups(run, 12)
+    return run
+
+
+def run_pose():
+    run = Run("pose", 12)
+    rng = run.rng
+    run.config(random_origin(rng), rng.randrange(-2048, 2048))
+    run.load(full_window(rng))
+    poses = [random_pose(run) for _ in range(60)]
+    tags = [rng.randrange(1 << 16) for _ in poses]
+
+    def one_bit(pose, tag):
+        def later(k):
+            changed = list(pose)
+            field = rng.randrange(12)
+            changed[field] = gsdf.signed(changed[field] ^ 1 << rng.randrange(16), 16)
+            return changed, tag ^ 1 << rng.randrange(16)
+        return later
+
+    # later operands carry noise, the next or previous group's pose and tag, or the first's with one bit changed
+    for g, (pose, tag) in enumerate(zip(poses, tags)):
+        following = (poses[(g + 1) % len(poses)], tags[(g + 1) % len(poses)])
+        previous = (poses[g - 1], tags[g - 1])
+        later = (run.noise_later(), lambda k, value=following: value, lambda k, value=previous: value,
+                 one_bit(pose, tag), None)[g % 5]
+        size = rng.choice((1, 2, 3, 64, rng.randrange(2, 65), rng.randrange(2, 65)))
+        run.group(pose, random_records(run, pose, size, 0.9), tag, lambda k: rng.choice((0, 0, 0, 1, 3)),
+                  later=later)
+        if rng.random() < 0.3:
+            run.idle(rng.randrange(1, 8))
     return run
 
 
@@ -655,7 +760,7 @@ def coverage(runs):
 def main():
     os.makedirs(CASES, exist_ok=True)
     runs = [run_random(), run_field(), run_extremes(), run_miss(), run_oneword(), run_full(), run_refill(),
-            run_reset(), run_wrot(), run_gaps()]
+            run_reset(), run_wrot(), run_gaps(), run_order(), run_pose()]
     for run in runs:
         run.write()
     coverage(runs)
