@@ -152,22 +152,25 @@ module gsdf_part #(
         .miss_s5     (miss_s5)
     );
 
-    // miss flag, held on odd stages 7 to 19
-    wire [7:0] miss_carry;
+    // inside and miss flags, held on odd stages 7 to 19
+    wire [15:0] flag_carry;
 
-    assign miss_carry[0] = miss_s5;
+    assign flag_carry[1:0] = {inside_s5, miss_s5};
 
     generate
-        for (k = 1; k < 8; k = k + 1) begin : miss_stage
-            reg flag;
+        for (k = 1; k < 8; k = k + 1) begin : flag_stage
+            reg [1:0] flags;
 
             always @(posedge core_clk)
                 if (stage_valid[2*k+5])
-                    flag <= miss_carry[k-1];
+                    flags <= flag_carry[2*(k-1) +: 2];
 
-            assign miss_carry[k] = flag;
+            assign flag_carry[2*k +: 2] = flags;
         end
     endgenerate
+
+    wire inside_s19 = flag_carry[15];
+    wire miss_s19 = flag_carry[14];
 
     // stages 6 to 9: banks, lane select and corner select
     wire [127:0] corner_s9;
@@ -240,7 +243,8 @@ module gsdf_part #(
         .valid_21     (stage_valid[21]),
         .last_20      (last_s18),
         .last_21      (last_s20),
-        .miss_s19     (miss_carry[7]),
+        .inside_s19   (inside_s19),
+        .miss_s19     (miss_s19),
         .positive_s19 (positive_s19),
         .product_0    (product_0),
         .product_1    (product_1),

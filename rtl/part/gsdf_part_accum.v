@@ -5,6 +5,7 @@ module gsdf_part_accum (
     input  wire        valid_21,
     input  wire        last_20,
     input  wire        last_21,
+    input  wire        inside_s19,
     input  wire        miss_s19,
     input  wire        positive_s19,
     input  wire [25:0] product_0,
@@ -33,8 +34,9 @@ module gsdf_part_accum (
             result_valid <= valid_21 & last_21;
         end
 
-    // contributions of active spheres only
-    wire take = positive_s19 & ~miss_s19;
+    // contributions of active spheres only; outside the window the banks
+    // were not read, so the products are not defined
+    wire take = positive_s19 & inside_s19;
 
     wire signed [31:0] term_0 = take ? $signed(product_0) : 32'sd0;
     wire signed [31:0] term_1 = take ? $signed(product_1) : 32'sd0;

@@ -21,27 +21,20 @@ module gsdf_pose_in (
     output wire [207:0] pose_word
 );
 
-    // waypoint offsets of the next two poses in stream order after
-    // (waypoint, link); an offset below 4 is awaited, and an offset behind
-    // dispatch is let through so that an out-of-order source cannot stall
-    function [1:0] next_awaited;
+    // whether the pose after (waypoint, link) in stream order is awaited; a
+    // pose behind dispatch is let through so that an out-of-order source
+    // cannot stall
+    function next_awaited;
         input [5:0] waypoint;
         input [3:0] link;
         input [5:0] current;
         input [4:0] count;
+        reg         wrap;
         reg   [5:0] offset;
-        reg         wrap_first;
-        reg         wrap_second;
-        reg   [5:0] offset_first;
-        reg   [5:0] offset_second;
         begin
-            offset = waypoint - current;
-            wrap_first = ({1'b0, link} + 5'd1 >= count);
-            wrap_second = wrap_first ? (count <= 5'd1) : ({1'b0, link} + 5'd2 >= count);
-            offset_first = offset + {5'd0, wrap_first};
-            offset_second = offset_first + {5'd0, wrap_second};
-            next_awaited[0] = (offset_first < 6'd4) | offset_first[5];
-            next_awaited[1] = (offset_second < 6'd4) | offset_second[5];
+            wrap = ({1'b0, link} + 5'd1 >= count);
+            offset = waypoint - current + {5'd0, wrap};
+            next_awaited = (offset < 6'd4) | offset[5];
         end
     endfunction
 
@@ -119,10 +112,22 @@ module gsdf_pose_in (
     wire       recent_hit = recent_valid & (recent_address == position_address);
 
     // ready prediction from the last stored pose
-    wire [1:0] ahead_capture = next_awaited(capture_waypoint, capture_link, position_waypoint, link_count);
-    wire [1:0] ahead_last = next_awaited(last_waypoint, last_link, position_waypoint, link_count);
-    wire [1:0] ahead = store ? ahead_capture : (synced ? ahead_last : 2'b11);
-    wire       accept = pose_valid & pose_ready;
+    wire ahead_capture = next_awaited(capture_waypoint, capture_link, position_waypoint, link_count);
+    wire ahead_last = next_awaited(last_waypoint, last_link, position_waypoint, link_count);
+    wire ahead = store ? ahead_capture : (~synced | ahead_last);
+    wire accept = pose_valid & pose_ready;
+
+    // the pose accepted now is classified only in the next cycle, in or out
+    // of order. ready for that cycle assumes the worst case: that it is
+    // stored as the last link of the fourth awaited waypoint (the fifth if
+    // dispatch moves on in this cycle), whose successor is not awaited
+    wire [5:0] fourth_waypoint = position_waypoint + 6'd3;
+    wire [5:0] fifth_waypoint = position_waypoint + 6'd4;
+    wire [4:0] final_link = link_count - 5'd1;
+    wire       far_waypoint = (pose_tag[15:10] == fourth_waypoint) | (pose_tag[15:10] == fifth_waypoint);
+    wire       ends_waypoint = ({1'b0, pose_tag[9:6]} == final_link);
+    wire       synced_after = ~flush & (synced | store);
+    wire       closes_window = synced_after & far_waypoint & ends_waypoint;
 
     always @(posedge core_clk)
         if (!rst_n) begin
@@ -155,7 +160,7 @@ module gsdf_pose_in (
                 last_link <= capture_link;
             end
             pose_available <= ~flush & stored_live[position_address] & ~recent_hit;
-            pose_ready <= ~(hold_after & stall) & ahead[0] & ~(accept & (hold_after | ~ahead[1]));
+            pose_ready <= ~(hold_after & stall) & ahead & ~(accept & (hold_after | closes_window));
         end
 
     // dropped poses, saturating; the clearing write replaces the count
