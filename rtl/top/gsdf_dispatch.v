@@ -122,6 +122,8 @@ module gsdf_dispatch (
         end
 
     // configuration registers
+    integer entry;
+
     always @(posedge core_clk)
         if (!rst_n) begin
             config_done <= 1'b0;
@@ -139,8 +141,11 @@ module gsdf_dispatch (
                 margin <= config_data;
             if (grant & (config_kind == KIND_LINK_COUNT))
                 link_count <= config_data[4:0];
-            if (grant & (config_kind == KIND_LINK))
-                link_table[12*config_index +: 12] <= {config_data[13:8], config_data[5:0]};
+            // decoded per entry: with a part-select write at a variable index, the
+            // slang front end of yosys 0.69 gave a netlist whose link table was wrong
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if (grant & (config_kind == KIND_LINK) & (config_index == entry))
+                    link_table[12*entry +: 12] <= {config_data[13:8], config_data[5:0]};
             commit <= grant & (config_kind == KIND_COMMIT);
             commit_address <= config_data[5:0];
         end
