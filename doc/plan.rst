@@ -238,7 +238,9 @@ The multipliers are shared by the two cycles of each operand:
    * - 0
      - operand capture; the pose and tag load on the group's first operand
    * - 1
-     - coefficient rounding and saturation into the pose register
+     - coefficient rounding and saturation into the transform multipliers'
+       operand registers (first products), translation into the pose
+       register; the second products' operands load in cycle 2
    * - 2 to 4
      - transform: 9 products on 5 multipliers over cycles 2 and 3, sums in
        cycles 3 and 4
@@ -254,11 +256,12 @@ The multipliers are shared by the two cycles of each operand:
    * - 9
      - corner select, three swap stages on bx[0], by[0], bz[0]
    * - 10 to 18
-     - interpolation: differences in cycle 10, 11 products on 6 multipliers
-       in cycles 11 to 17, D in cycle 18
+     - interpolation: x differences in cycles 10 and 11, 11 products on 6
+       multipliers in cycles 11 to 17, D in cycle 18; every multiplier starts
+       from registered operands
    * - 19 to 20
-     - hinge: e and its sign in cycle 19, 4 products on 2 multipliers in
-       cycles 19 and 20
+     - hinge: e and its sign in cycle 19; weight times Gx and Gz in cycle 19,
+       weight times e and Gy in cycle 20
    * - 20 to 21
      - link accumulator; the partial-sum registers drive the result pins
    * - 22

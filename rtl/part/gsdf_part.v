@@ -128,7 +128,7 @@ module gsdf_part #(
         .pose_s0      (pose_s0),
         .pose_load_s1 (pose_load_s1),
         .centre_s0    (sphere_s0[47:0]),
-        .valid_3      (stage_valid[3]),
+        .valid_2      (stage_valid[2]),
         .scaled_s4    (scaled_s4)
     );
 
@@ -194,18 +194,18 @@ module gsdf_part #(
     // stages 10 to 18: interpolation
     wire [16:0] gx_s17;
     wire [16:0] gy_s17;
-    wire [16:0] gz_s18;
+    wire [16:0] gz_s16;
     wire [15:0] distance_s18;
 
     gsdf_part_interp u_interp (
         .clk          (core_clk),
         .valid_7      (stage_valid[7]),
-        .stage_valid  (stage_valid[18:9]),
+        .stage_valid  (stage_valid[17:9]),
         .corner_s9    (corner_s9),
         .fraction_s5  (fraction_s5),
         .gx_s17       (gx_s17),
         .gy_s17       (gy_s17),
-        .gz_s18       (gz_s18),
+        .gz_s16       (gz_s16),
         .distance_s18 (distance_s18)
     );
 
@@ -217,14 +217,13 @@ module gsdf_part #(
     gsdf_part_hinge u_hinge (
         .clk          (core_clk),
         .valid_19     (stage_valid[19]),
-        .valid_20     (stage_valid[20]),
         .radius       (radius_s18),
         .weight       (weight_s18),
         .margin       (cfg_margin),
         .distance_s18 (distance_s18),
         .gx_s17       (gx_s17),
         .gy_s17       (gy_s17),
-        .gz_s18       (gz_s18),
+        .gz_s16       (gz_s16),
         .positive_s19 (positive_s19),
         .product_0    (product_0),
         .product_1    (product_1)

@@ -41,18 +41,18 @@ module gsdf_part_accum (
     wire signed [31:0] term_0 = take ? $signed(product_0) : 32'sd0;
     wire signed [31:0] term_1 = take ? $signed(product_1) : 32'sd0;
 
-    // stage 20: gradient x and y, g = -(weight * G)
+    // stage 20: gradient x and z, g = -(weight * G)
     always @(posedge clk)
         if (valid_20) begin
             gx <= (start_20 ? 32'd0 : gx) - term_0;
-            gy <= (start_20 ? 32'd0 : gy) - term_1;
+            gz <= (start_20 ? 32'd0 : gz) - term_1;
         end
 
-    // stage 21: cost, gradient z and misses
+    // stage 21: cost, gradient y and misses
     always @(posedge clk)
         if (valid_21) begin
             cost <= (start_21 ? 32'd0 : cost) + term_0;
-            gz <= (start_21 ? 32'd0 : gz) - term_1;
+            gy <= (start_21 ? 32'd0 : gy) - term_1;
             miss_count <= (start_21 ? 7'd0 : miss_count) + miss_s19;
         end
 

@@ -1,12 +1,12 @@
 module gsdf_part_interp (
     input  wire         clk,
     input  wire         valid_7,
-    input  wire [18:9]  stage_valid,
+    input  wire [17:9]  stage_valid,
     input  wire [127:0] corner_s9,
     input  wire [23:0]  fraction_s5,
     output reg  [16:0]  gx_s17,
     output reg  [16:0]  gy_s17,
-    output reg  [16:0]  gz_s18,
+    output reg  [16:0]  gz_s16,
     output reg  [15:0]  distance_s18
 );
 
@@ -51,24 +51,23 @@ module gsdf_part_interp (
     wire signed [15:0] v110 = corner_s9[16*6 +: 16];
     wire signed [15:0] v111 = corner_s9[16*7 +: 16];
 
-    // stage 10: x differences d[dz][dy]
-    reg signed [16:0] d00_s10;
-    reg signed [16:0] d01_s10;
-    reg signed [16:0] d10_s10;
-    reg signed [16:0] d11_s10;
+    // stages 10 and 11: x differences d[dz][0], then d[dz][1], into the
+    // operand registers of the first two multipliers
+    reg signed [16:0] operand_0;
+    reg signed [16:0] operand_1;
 
     always @(posedge clk) begin
-        d00_s10 <= v001 - v000;
-        d01_s10 <= v011 - v010;
-        d10_s10 <= v101 - v100;
-        d11_s10 <= v111 - v110;
+        operand_0 <= stage_valid[11] ? v011 - v010 : v001 - v000;
+        operand_1 <= stage_valid[11] ? v111 - v110 : v101 - v100;
     end
 
-    // stage 11: low corners in x
+    // stage 11: low corners in x and d[dz][0]
     reg signed [15:0] v000_s11;
     reg signed [15:0] v010_s11;
     reg signed [15:0] v100_s11;
     reg signed [15:0] v110_s11;
+    reg signed [16:0] d00_s11;
+    reg signed [16:0] d10_s11;
 
     always @(posedge clk)
         if (stage_valid[11]) begin
@@ -76,6 +75,8 @@ module gsdf_part_interp (
             v010_s11 <= v010;
             v100_s11 <= v100;
             v110_s11 <= v110;
+            d00_s11 <= operand_0;
+            d10_s11 <= operand_1;
         end
 
     // stages 11 and 12: d[dz][0] * fx, then d[dz][1] * fx
@@ -89,7 +90,7 @@ module gsdf_part_interp (
         .MSB     (24)
     ) u_mul_0 (
         .clk     (clk),
-        .a       (stage_valid[12] ? d01_s10 : d00_s10),
+        .a       (operand_0),
         .b       (fx),
         .product (product_0)
     );
@@ -101,41 +102,39 @@ module gsdf_part_interp (
         .MSB     (24)
     ) u_mul_1 (
         .clk     (clk),
-        .a       (stage_valid[12] ? d11_s10 : d10_s10),
+        .a       (operand_1),
         .b       (fx),
         .product (product_1)
     );
 
-    // stage 12: a[dz][0], y difference of d
+    // stage 12: a[dz][0]
     reg signed [15:0] a0_s12;
     reg signed [15:0] a1_s12;
     reg signed [16:0] d00_s12;
     reg signed [16:0] d10_s12;
-    reg signed [17:0] dd0_s12;
-    reg signed [17:0] dd1_s12;
 
     always @(posedge clk)
         if (stage_valid[12]) begin
             a0_s12 <= v000_s11 + $signed(product_0[15:0]);
             a1_s12 <= v100_s11 + $signed(product_1[15:0]);
-            d00_s12 <= d00_s10;
-            d10_s12 <= d10_s10;
+            d00_s12 <= d00_s11;
+            d10_s12 <= d10_s11;
         end
+
+    // stages 12 and 13: y difference of d, then gyz[dz] = a[dz][1] - a[dz][0]
+    // with a[dz][1] formed in the same sum, into the operand registers
+    wire signed [17:0] dd0 = operand_0 - d00_s11;
+    wire signed [17:0] dd1 = operand_1 - d10_s11;
+    wire signed [16:0] gyz0 = v010_s11 + $signed(product_0) - a0_s12;
+    wire signed [16:0] gyz1 = v110_s11 + $signed(product_1) - a1_s12;
+
+    reg signed [17:0] operand_2;
+    reg signed [17:0] operand_3;
 
     always @(posedge clk) begin
-        dd0_s12 <= d01_s10 - d00_s10;
-        dd1_s12 <= d11_s10 - d10_s10;
+        operand_2 <= stage_valid[13] ? gyz0 : dd0;
+        operand_3 <= stage_valid[13] ? gyz1 : dd1;
     end
-
-    // stage 13: gyz[dz] = a[dz][1] - a[dz][0], with a[dz][1] formed in the same sum
-    reg signed [16:0] gyz0_s13;
-    reg signed [16:0] gyz1_s13;
-
-    always @(posedge clk)
-        if (stage_valid[13]) begin
-            gyz0_s13 <= v010_s11 + $signed(product_0) - a0_s12;
-            gyz1_s13 <= v110_s11 + $signed(product_1) - a1_s12;
-        end
 
     // stages 13 and 14: dd[dz] * fy, then gyz[dz] * fy
     wire [16:0] product_2;
@@ -148,7 +147,7 @@ module gsdf_part_interp (
         .MSB     (24)
     ) u_mul_2 (
         .clk     (clk),
-        .a       (stage_valid[14] ? gyz0_s13 : dd0_s12),
+        .a       (operand_2),
         .b       (fy),
         .product (product_2)
     );
@@ -160,7 +159,7 @@ module gsdf_part_interp (
         .MSB     (24)
     ) u_mul_3 (
         .clk     (clk),
-        .a       (stage_valid[14] ? gyz1_s13 : dd1_s12),
+        .a       (operand_3),
         .b       (fy),
         .product (product_3)
     );
@@ -169,6 +168,7 @@ module gsdf_part_interp (
     reg signed [16:0] gxz0_s14;
     reg signed [16:0] gxz1_s14;
     reg signed [17:0] gyz_diff_s14;
+    reg signed [16:0] gyz0_s14;
     reg signed [15:0] a0_s14;
     reg signed [15:0] a1_s14;
 
@@ -176,36 +176,42 @@ module gsdf_part_interp (
         if (stage_valid[14]) begin
             gxz0_s14 <= d00_s12 + $signed(product_2);
             gxz1_s14 <= d10_s12 + $signed(product_3);
+            gyz_diff_s14 <= operand_3 - operand_2;
+            gyz0_s14 <= operand_2[16:0];
         end
 
     always @(posedge clk) begin
-        gyz_diff_s14 <= gyz1_s13 - gyz0_s13;
         a0_s14 <= a0_s12;
         a1_s14 <= a1_s12;
     end
 
-    // stage 15: b[dz], z difference of gxz
+    // stage 15: b[dz]
     reg signed [15:0] b0_s15;
     reg signed [15:0] b1_s15;
     reg signed [16:0] gyz0_s15;
-    reg signed [17:0] gxz_diff_s15;
 
     always @(posedge clk)
         if (stage_valid[15]) begin
             b0_s15 <= a0_s14 + $signed(product_2[15:0]);
             b1_s15 <= a1_s14 + $signed(product_3[15:0]);
-            gyz0_s15 <= gyz0_s13;
+            gyz0_s15 <= gyz0_s14;
         end
 
-    always @(posedge clk)
-        gxz_diff_s15 <= gxz1_s14 - gxz0_s14;
+    // stages 15 and 16: z difference of gxz, then Gz = b[1] - b[0], into the
+    // operand register
+    wire signed [17:0] gxz_diff = gxz1_s14 - gxz0_s14;
+    wire signed [16:0] gz = b1_s15 - b0_s15;
 
-    // stage 16: Gz = b[1] - b[0]
-    reg signed [16:0] gz_s16;
+    reg signed [17:0] operand_4;
+
+    always @(posedge clk)
+        operand_4 <= stage_valid[16] ? gz : gxz_diff;
+
+    // stage 16: Gz for the hinge
     reg signed [16:0] gxz0_s16;
 
     always @(posedge clk) begin
-        gz_s16 <= b1_s15 - b0_s15;
+        gz_s16 <= gz;
         gxz0_s16 <= gxz0_s14;
     end
 
@@ -220,7 +226,7 @@ module gsdf_part_interp (
         .MSB     (24)
     ) u_mul_4 (
         .clk     (clk),
-        .a       (stage_valid[17] ? gz_s16 : gxz_diff_s15),
+        .a       (operand_4),
         .b       (fz),
         .product (product_4)
     );
@@ -252,9 +258,5 @@ module gsdf_part_interp (
     // stage 18: distance D
     always @(posedge clk)
         distance_s18 <= b0_s17 + $signed(product_4[15:0]);
-
-    always @(posedge clk)
-        if (stage_valid[18])
-            gz_s18 <= gz_s16;
 
 endmodule

@@ -6,7 +6,7 @@ module gsdf_part_xform #(
     input  wire [191:0]           pose_s0,
     input  wire                   pose_load_s1,
     input  wire [47:0]            centre_s0,
-    input  wire                   valid_3,
+    input  wire                   valid_2,
     output wire [56:0]            scaled_s4
 );
 
@@ -30,7 +30,7 @@ module gsdf_part_xform #(
         end
     endgenerate
 
-    // pose register, loaded once per group
+    // translation register, loaded once per group
     wire pose_clk;
 
     gsdf_icg u_pose_icg (
@@ -40,36 +40,53 @@ module gsdf_part_xform #(
         .clk_gated   (pose_clk)
     );
 
-    reg [9*W_ROT-1:0] coef_s1;
-    reg [47:0]        trans_s1;
+    reg [47:0] trans_s1;
 
-    always @(posedge pose_clk) begin
-        coef_s1 <= coef_rounded;
+    always @(posedge pose_clk)
         trans_s1 <= pose_s0[191:144];
+
+    wire [W_ROT-1:0] r00 = coef_rounded[W_ROT*0 +: W_ROT];
+    wire [W_ROT-1:0] r01 = coef_rounded[W_ROT*1 +: W_ROT];
+    wire [W_ROT-1:0] r02 = coef_rounded[W_ROT*2 +: W_ROT];
+    wire [W_ROT-1:0] r10 = coef_rounded[W_ROT*3 +: W_ROT];
+    wire [W_ROT-1:0] r11 = coef_rounded[W_ROT*4 +: W_ROT];
+    wire [W_ROT-1:0] r12 = coef_rounded[W_ROT*5 +: W_ROT];
+    wire [W_ROT-1:0] r20 = coef_rounded[W_ROT*6 +: W_ROT];
+    wire [W_ROT-1:0] r21 = coef_rounded[W_ROT*7 +: W_ROT];
+    wire [W_ROT-1:0] r22 = coef_rounded[W_ROT*8 +: W_ROT];
+
+    wire [15:0] cx = centre_s0[15:0];
+    wire [15:0] cy = centre_s0[31:16];
+    wire [15:0] cz = centre_s0[47:32];
+
+    // multiplier operands: the first product's in cycle 1, the second's in
+    // cycle 2, while the pose and the sphere are held. No two multipliers take
+    // the same pair of centre fields, so that synthesis keeps every register.
+    reg [W_ROT-1:0] coef_0;
+    reg [W_ROT-1:0] coef_1;
+    reg [W_ROT-1:0] coef_2;
+    reg [W_ROT-1:0] coef_3;
+    reg [W_ROT-1:0] coef_4;
+    reg [15:0]      centre_0;
+    reg [15:0]      centre_1;
+    reg [15:0]      centre_2;
+    reg [15:0]      centre_3;
+    reg [15:0]      centre_4;
+
+    always @(posedge clk) begin
+        coef_0 <= valid_2 ? r21 : r00;
+        coef_1 <= valid_2 ? r02 : r10;
+        coef_2 <= valid_2 ? r20 : r01;
+        coef_3 <= valid_2 ? r12 : r11;
+        coef_4 <= r22;
+        centre_0 <= valid_2 ? cy : cx;
+        centre_1 <= valid_2 ? cz : cx;
+        centre_2 <= valid_2 ? cx : cy;
+        centre_3 <= valid_2 ? cz : cy;
+        centre_4 <= cz;
     end
 
-    wire signed [W_ROT-1:0] r00 = coef_s1[W_ROT*0 +: W_ROT];
-    wire signed [W_ROT-1:0] r01 = coef_s1[W_ROT*1 +: W_ROT];
-    wire signed [W_ROT-1:0] r02 = coef_s1[W_ROT*2 +: W_ROT];
-    wire signed [W_ROT-1:0] r10 = coef_s1[W_ROT*3 +: W_ROT];
-    wire signed [W_ROT-1:0] r11 = coef_s1[W_ROT*4 +: W_ROT];
-    wire signed [W_ROT-1:0] r12 = coef_s1[W_ROT*5 +: W_ROT];
-    wire signed [W_ROT-1:0] r20 = coef_s1[W_ROT*6 +: W_ROT];
-    wire signed [W_ROT-1:0] r21 = coef_s1[W_ROT*7 +: W_ROT];
-    wire signed [W_ROT-1:0] r22 = coef_s1[W_ROT*8 +: W_ROT];
-
-    // centre y and z for the second cycle
-    reg [31:0] centre_yz_s2;
-
-    always @(posedge clk)
-        centre_yz_s2 <= centre_s0[47:16];
-
-    wire signed [15:0] cx = centre_s0[15:0];
-    wire signed [15:0] cy = centre_s0[31:16];
-    wire signed [15:0] cy_s2 = centre_yz_s2[15:0];
-    wire signed [15:0] cz_s2 = centre_yz_s2[31:16];
-
-    // nine products on five multipliers: stage 2 first, stage 3 second
+    // nine products on five multipliers: cycle 2 first, cycle 3 second
     wire [WIDTH_PRODUCT-1:0] product_0;
     wire [WIDTH_PRODUCT-1:0] product_1;
     wire [WIDTH_PRODUCT-1:0] product_2;
@@ -83,8 +100,8 @@ module gsdf_part_xform #(
         .MSB     (WIDTH_PRODUCT - 1)
     ) u_mul_0 (
         .clk     (clk),
-        .a       (valid_3 ? r02 : r00),
-        .b       (valid_3 ? cz_s2 : cx),
+        .a       (coef_0),
+        .b       (centre_0),
         .product (product_0)
     );
 
@@ -95,8 +112,8 @@ module gsdf_part_xform #(
         .MSB     (WIDTH_PRODUCT - 1)
     ) u_mul_1 (
         .clk     (clk),
-        .a       (valid_3 ? r12 : r01),
-        .b       (valid_3 ? cz_s2 : cy),
+        .a       (coef_1),
+        .b       (centre_1),
         .product (product_1)
     );
 
@@ -107,8 +124,8 @@ module gsdf_part_xform #(
         .MSB     (WIDTH_PRODUCT - 1)
     ) u_mul_2 (
         .clk     (clk),
-        .a       (valid_3 ? r21 : r10),
-        .b       (valid_3 ? cy_s2 : cx),
+        .a       (coef_2),
+        .b       (centre_2),
         .product (product_2)
     );
 
@@ -119,8 +136,8 @@ module gsdf_part_xform #(
         .MSB     (WIDTH_PRODUCT - 1)
     ) u_mul_3 (
         .clk     (clk),
-        .a       (valid_3 ? r22 : r11),
-        .b       (valid_3 ? cz_s2 : cy),
+        .a       (coef_3),
+        .b       (centre_3),
         .product (product_3)
     );
 
@@ -131,8 +148,8 @@ module gsdf_part_xform #(
         .MSB     (WIDTH_PRODUCT - 1)
     ) u_mul_4 (
         .clk     (clk),
-        .a       (r20),
-        .b       (cx),
+        .a       (coef_4),
+        .b       (centre_4),
         .product (product_4)
     );
 
@@ -153,15 +170,15 @@ module gsdf_part_xform #(
     reg signed [WIDTH_SUM-1:0] partial_z_s3;
 
     always @(posedge clk) begin
-        partial_x_s3 <= p0 + p1 + bias_x;
-        partial_y_s3 <= p2 + p3 + bias_y;
+        partial_x_s3 <= p0 + p2 + bias_x;
+        partial_y_s3 <= p1 + p3 + bias_y;
         partial_z_s3 <= p4 + bias_z;
     end
 
     // stage 4: second products, kept from the Q10.8 point up
-    wire signed [WIDTH_SUM-1:0] sum_x = partial_x_s3 + p0;
-    wire signed [WIDTH_SUM-1:0] sum_y = partial_y_s3 + p1;
-    wire signed [WIDTH_SUM-1:0] sum_z = partial_z_s3 + p2 + p3;
+    wire signed [WIDTH_SUM-1:0] sum_x = partial_x_s3 + p1;
+    wire signed [WIDTH_SUM-1:0] sum_y = partial_y_s3 + p3;
+    wire signed [WIDTH_SUM-1:0] sum_z = partial_z_s3 + p0 + p2;
 
     reg [18:0] scaled_x_s4;
     reg [18:0] scaled_y_s4;
