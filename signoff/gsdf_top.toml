@@ -1,6 +1,14 @@
 include = "signoff/gsdf_top.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/gsdf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsdf_top_shift.sdc"]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]

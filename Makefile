@@ -1,0 +1,105 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: all ci-flow vectors vectors-part vectors-top model
+all: ci-flow
+
+# reference vectors from the model
+vectors: vectors-part vectors-top
+vectors-part:
+	$(PYTHON) model/cases_part.py
+vectors-top:
+	$(PYTHON) model/cases_top.py
+model: vectors
+
+# partition gsdf_part, through ORFS
+PART_CONFIG := $(CURDIR)/flow/gsdf_part/config.mk
+PART_WORK ?= $(CURDIR)/build/gsdf_part
+PART_BASE = results/asap7/gsdf_part/base
+PART_RESULTS = $(PART_WORK)/$(PART_BASE)
+PART_REPORTS = $(PART_WORK)/reports/asap7/gsdf_part/base
+PART_RTL ?=
+# W_ROT for a study run only: the top instantiates the partition with the RTL's default
+W_ROT ?=
+
+# The platform sets DONT_USE_CELLS outright, so the list is given on make's command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN, which scan_swap.tcl swaps for SDFH.
+# SDFH stays usable, so that repair may size the scan flops.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS_PART = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) \
+  WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PART_DONT_USE)' \
+  $(if $(PART_RTL),VERILOG_FILES='$(PART_RTL)') $(if $(W_ROT),VERILOG_TOP_PARAMS='W_ROT $(W_ROT)')
+
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-all
+# OpenSTA reads no signed ports, which hierarchical synthesis keeps on the multipliers. Dropping
+# the keyword changes nothing in a mapped netlist, where every connection has the port's width.
+part-synth:
+	$(ORFS_PART) $(PART_RESULTS)/1_2_yosys.v
+	if grep -q -E '^ *(input|output|wire) signed ' $(PART_RESULTS)/1_2_yosys.v; then \
+	  sed -i -E 's/^( *(input|output|wire)) signed /\1 /' $(PART_RESULTS)/1_2_yosys.v; fi
+	$(ORFS_PART) synth
+	ln -sfn $(PART_BASE)/1_2_yosys.v $(PART_WORK)/synth.v
+	grep -E "Number of cells|Chip area" $(PART_REPORTS)/synth_stat.txt | tail -2
+
+part-floorplan: part-synth
+	$(ORFS_PART) floorplan
+	ln -sfn $(PART_BASE)/2_floorplan.odb $(PART_WORK)/floorplan.odb
+
+part-place: part-floorplan
+	$(ORFS_PART) place
+	ln -sfn $(PART_BASE)/3_place.odb $(PART_WORK)/placed.odb
+
+part-cts: part-place
+	$(ORFS_PART) cts
+	ln -sfn $(PART_BASE)/4_cts.odb $(PART_WORK)/cts.odb
+
+part-route: part-cts
+	$(ORFS_PART) route
+	ln -sfn $(PART_BASE)/5_route.odb $(PART_WORK)/routed.odb
+
+part-final: part-route
+	$(ORFS_PART) finish
+	ln -sfn $(PART_BASE)/6_final.odb $(PART_WORK)/final.odb
+	ln -sfn $(PART_BASE)/6_final.gds $(PART_WORK)/final.gds
+	ln -sfn $(PART_BASE)/6_final.v $(PART_WORK)/final.v
+
+part-all: part-final
+
+# rerun one ORFS step or stage without its dependencies, e.g. make part-do-2_4_floorplan_pdn
+part-do-%:
+	$(ORFS_PART) do-$*
+
+# placement checks, in the functional and the shift mode
+CHECK_ODB ?= $(PART_WORK)/placed.odb
+.PHONY: part-check
+part-check:
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/constraints/gsdf_part_func.sdc CHECK_LAYOUT=1
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/constraints/gsdf_part_shift.sdc CHECK_LAYOUT=0
+
+# floorplan and placement pictures and a timing excerpt, in runs/
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -threads 1 -gui $(CURDIR)/flow/common/pictures.tcl
+.PHONY: part-pictures
+part-pictures:
+	PICTURE_ODB=$(PART_WORK)/floorplan.odb PICTURE_VIEW=floorplan PICTURE_FILE=$(CURDIR)/runs/gsdf_part_floorplan.png \
+	  $(PICTURE)
+	PICTURE_ODB=$(PART_WORK)/placed.odb PICTURE_VIEW=placement PICTURE_FILE=$(CURDIR)/runs/gsdf_part_placed.png \
+	  $(PICTURE)
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_report \
+	  TIMING_ODB=$(PART_WORK)/placed.odb TIMING_SDC=$(CURDIR)/constraints/gsdf_part_func.sdc \
+	  TIMING_REPORT=$(CURDIR)/runs/gsdf_part_placed_timing.txt
+
+# constraints and taps before routing
+.PHONY: part-early
+part-early:
+	signoff run signoff/gsdf_part.toml --early build/gsdf_part/placed.odb --out build/h_flow_part/early
+
+ci-flow: part-place
+	$(MAKE) --no-print-directory part-check
+
+# top level
+-include flow/gsdf_top/top.mk

@@ -1,0 +1,81 @@
+export PLATFORM = asap7
+export DESIGN_NAME = gsdf_part
+export DESIGN_NICKNAME = gsdf_part
+
+GSDF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+PART_FLOW = $(GSDF_ROOT)/flow/gsdf_part
+COMMON_FLOW = $(GSDF_ROOT)/flow/common
+
+# sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(GSDF_ROOT)/rtl/part/*.v)) \
+                        $(sort $(wildcard $(GSDF_ROOT)/rtl/common/*.v))
+export SDC_FILE = $(GSDF_ROOT)/constraints/gsdf_part_func.sdc
+export GSDF_SDC = $(SDC_FILE)
+
+# window banks, black boxes with the platform's views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# two corners: setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# outline: four partitions and three channels of 12 um fill the top's 430 um width, so the width
+# is (430 - 36) / 4 = 98.5 um, down to a multiple of 0.432 um (site 0.054 um, M5 pitch 0.048 um).
+# The height is what a top die of 430 / 1.6 = 268.75 um leaves below its 84 um tile SRAMs, with
+# 1.08 um margins and a 22 um band for stations: 160.6 um, down to a multiple of 2.16 um (row
+# 0.27 um, M4 pitch 0.048 um). Cells, scan flops, taps and banks then fill 63% of the core.
+export PART_WIDTH ?= 98.064
+export PART_HEIGHT ?= 159.84
+# rails stay two rows clear of the die's edges
+export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(shell awk 'BEGIN { print $(PART_WIDTH) - 0.54, $(PART_HEIGHT) - 0.54 }')
+export PLACE_SITE = asap7sc7p5t
+
+# floorplan hooks
+export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# power stripes, read by pdn.tcl and by pins.tcl, which keeps signal pins off the M5 stripes
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 2.7
+export PDN_M5_OFFSET = 1.35
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+
+# routing to M6, supply pins on M6
+export PART_TOP_LAYER = M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = $(PART_TOP_LAYER)
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/post_place.tcl
+
+# clock tree: the SDC is read again once the tree is built, then timing is repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# scan chains and placement checks
+export PART_UTIL_TARGET = 63
+export PART_UTIL_PLACED_MAX = 72
+export SCAN_CHAINS = 2
