@@ -230,7 +230,11 @@ write that leaves ENABLE unchanged does nothing.
 last stored pose in stream order) belongs to a waypoint that is not awaited,
 so that a source that runs ahead waits rather than losing poses. It is also 0
 in reset and in the first cycle after it, and while the buffer's write queue
-is full. The queue is a capture register and one write register, which
+is full. Because ``pose_ready`` for a cycle is decided before the pose accepted in
+the cycle before it has been classified, it is also 0 for one cycle after
+any accepted pose for the last table link of the waypoint three or four
+ahead of dispatch, even one that is then dropped.
+The queue is a capture register and one write register, which
 accept two poses in three cycles at the least, enough for one-word groups at
 full rate. A write into the pose buffer that meets a dispatch read of it waits
 one cycle; the read is performed first. The pose is usable by dispatch in the
@@ -382,8 +386,10 @@ Access rules
   read. A CMD write with REFILL = 0 does nothing and returns OKAY.
 * Clearing ENABLE stops dispatch at the next group boundary: the group being
   issued completes, and its result is sent. The pose buffer is emptied.
-* Counter increments and a clearing write in the same cycle: the write wins,
-  and the increment of that cycle is lost.
+* A group's misses are added to MISS_COUNT in the cycle before its result
+  is at the east port, and a dropped pose is counted in the cycle after it
+  was accepted. A clearing write and an increment in the same cycle: the
+  write wins, and the increment of that cycle is lost.
 * A configuration write of cycle X is granted in cycle X + 1 only when no
   group is in flight, which is from the cycle before a group's issue (its
   pose read) to 25 cycles after its last sphere-table read. A granted write

@@ -60,6 +60,14 @@ FIGURE = 1 << 7
 SWEEP_MARK = 1
 ALTERNATIVE = 2
 
+# axi4-lite master modes
+AXI_PLAIN = 0
+AXI_RANDOM = 1
+AXI_WAIT_VALID = 2
+
+# pose flag: pose_ready must be 1 in the cycle after the pose is accepted
+READY_AFTER = 1
+
 IDENTITY = [0x4000, 0, 0, 0, 0x4000, 0, 0, 0, 0x4000]
 MASK64 = (1 << 64) - 1
 
@@ -185,10 +193,11 @@ class PoseBuffer:
                 self.next = self.successor(0, 0, link_count)
                 return True
             return False
-        # the source is held unless the next expected pose is awaited, so the
-        # dispatch waypoint lies between these bounds when this pose is accepted
+        # the source is held unless the next expected pose is awaited, and dispatch
+        # cannot pass a group whose pose is missing, so the dispatch waypoint lies
+        # between these bounds when this pose is accepted
         low = max(self.low, self.next[0] - 3)
-        high = min(self.next[0], self.emit[0])
+        high = self.emit[0]
         assert low <= high
         outcomes = set()
         for dispatch in range(low, high + 1):
@@ -203,6 +212,23 @@ class PoseBuffer:
             return False
         self.stored.setdefault(unwrapped, {})[link] = index
         self.next = self.successor(unwrapped, link, link_count)
+        return True
+
+    def keeps_ready(self, waypoint, link, link_count):
+        # pose_ready stays 1 after this pose for every dispatch waypoint the model allows: the next
+        # expected pose stays awaited, and the pose is not the last link of a waypoint three or four
+        # ahead, after which the block holds ready low for a cycle in case the pose closes the window
+        if not self.synced:
+            return False
+        low = max(self.low, self.next[0] - 3)
+        high = self.emit[0]
+        trial = copy.deepcopy(self)
+        trial.offer(waypoint, link, 0, link_count)
+        for dispatch in range(low, high + 1):
+            if link == link_count - 1 and (waypoint - dispatch) % 64 in (3, 4):
+                return False
+            if trial.next[0] - dispatch > 3:
+                return False
         return True
 
     def ready_groups(self, link_count):
@@ -249,8 +275,8 @@ class Run:
         assert 1 <= depth <= 63
         self.op(OP_CREDITS, int(stall), depth, mode, delay)
 
-    def axi_mode(self, random_mode):
-        self.op(OP_AXI_MODE, a=int(random_mode))
+    def axi_mode(self, mode):
+        self.op(OP_AXI_MODE, a=int(mode))
 
     def reset(self, cycles=8, hold=False):
         assert cycles >= 4
@@ -422,18 +448,29 @@ class Run:
     def stream(self, entries, gap=0, stalls=False, probe=False):
         first = len(self.poses)
         link_count = self.device.link_count
-        for waypoint, link, iteration, fields in entries:
+        idle_total = 0
+        for entry in entries:
+            # an entry may add the idle cycles before its offer and a check of pose_ready after it
+            waypoint, link, iteration, fields = entry[:4]
+            idle, ready_after = entry[4:] if len(entry) > 4 else (0, False)
+            assert 0 <= idle < 256
+            if ready_after:
+                assert idle >= 4 and self.buffer.keeps_ready(waypoint, link, link_count), \
+                    f"{self.name}: pose w{waypoint} l{link} may leave pose_ready low"
+            idle_total += idle
             index = len(self.poses)
             tag = gsdf.pack_tag(waypoint, link, iteration)
             stored = self.buffer.offer(waypoint, link, index, link_count)
-            self.poses.append([gsdf.pack_pose(fields), tag, NONE if not stored else NEVER_DISPATCHED, fields])
+            flags = READY_AFTER if ready_after else 0
+            self.poses.append([gsdf.pack_pose(fields), tag, NONE if not stored else NEVER_DISPATCHED, fields, idle,
+                               flags])
             if not stored:
                 self.device.drop += 1
             for pose_index, _, group_link in self.buffer.ready_groups(link_count):
                 self.add_group(pose_index, group_link)
         count = len(self.poses) - first
         self.op(OP_POSES, gap | 16 * stalls | 32 * probe, first, count)
-        self.cycles += count * (1 + gap) + (count // 8 if stalls else 0) + 10
+        self.cycles += count * (1 + gap) + (count // 8 if stalls else 0) + idle_total + 10
         return first
 
     def evaluate(self, fields, link, device, table):
@@ -493,6 +530,9 @@ class Run:
         count = len(self.groups) if count is None else count
         self.op(OP_WAIT_RESULTS, a=count)
         self.waited = max(self.waited, count)
+        # with every group's result back, dispatch has reached the model's next group
+        if count == len(self.groups):
+            self.buffer.low = max(self.buffer.low, self.buffer.emit[0])
 
     def cut(self, first):
         self.op(OP_CUT, a=len(self.groups), b=first)
@@ -518,9 +558,9 @@ class Run:
                 out.write(f"{word:048x}\n")
         with open(os.path.join(CASES, f"top_{self.name}_poses.hex"), "w") as out:
             out.write(HEADER + "\n")
-            out.write(f"// run {self.name}: group tag pose\n")
-            for word, tag, group, _ in self.poses:
-                out.write(f"{group << 208 | tag << 192 | word:056x}\n")
+            out.write(f"// run {self.name}: flags idle group tag pose\n")
+            for word, tag, group, _, idle, flags in self.poses:
+                out.write(f"{flags << 232 | idle << 224 | group << 208 | tag << 192 | word:060x}\n")
         with open(os.path.join(CASES, f"top_{self.name}_groups.hex"), "w") as out:
             out.write(HEADER + "\n")
             out.write(f"// run {self.name}: flags pose words tag alternative result\n")
@@ -717,6 +757,24 @@ def run_extremes():
         run.note(f"margin {margin}")
         run.write(MARGIN, margin & 0xFFFF)
         group_poses(poses[:2] if margin in (0, 1, -1) else poses)
+
+    # one row at a rail: p saturates on that axis alone and the other two stay in the window;
+    # with the origin at -5 a saturation to -1/256 instead of -512 would land in cell 4
+    run.note("saturation per axis")
+    run.write(MARGIN, 0x7FFF)
+    run.set_origin((-5, -5, -5))
+    run.refill(0)
+    run.wait_window()
+    corner_low = at(-128, -128, -128)
+    corner_high = at(127.99609375, 127.99609375, 127.99609375)
+    specials([corner_low] * 4 + [corner_high] * 4 + [at(0, 0, 0)] * 4 + [at(-128, -128, 0)] * 4)
+    saturated = []
+    for axis in range(3):
+        for value in (0x7FFF, -32768):
+            matrix = [0] * 9
+            matrix[3 * axis:3 * axis + 3] = [value] * 3
+            saturated.append([matrix + at(5, 2, 2), matrix + at(15, -2, 6), IDENTITY + at(-1, 4, 1)])
+    group_poses(saturated)
 
     run.note("origin -128")
     run.write(MARGIN, 0x7FFF)
@@ -966,6 +1024,32 @@ def run_poses():
     anomalies(run, range(12, 24), origin, 8, swap="last", rate=0.0)
     run.settle()
     run.read(DROP_COUNT)
+
+    # a late copy at the waypoint four past dispatch with bit 3 flipped, a late copy of the
+    # previous waypoint's last link, then two waypoints in order, each pose after 6 idle cycles
+    run.note("ready after strays")
+    link_count = run.device.link_count
+    waypoint = run.buffer.emit[0]
+    entries = [(((waypoint + 4) % 64) ^ 8, link_count - 1, 9, link_pose(rng, origin), 6, True),
+               ((waypoint - 1) % 64, link_count - 1, 9, link_pose(rng, origin), 6, True)]
+    for step in range(2):
+        entries += [((waypoint + step) % 64, link, 9, link_pose(rng, origin), 6, True) for link in range(link_count)]
+    run.stream(entries)
+    run.settle()
+    run.read(DROP_COUNT)
+
+    # link 0 is two words and its pose waits for the source: its pose read meets the write of
+    # link 2's pose, and link 1's pose, accepted in the next cycle, waits in the capture register
+    run.note("stalled capture")
+    waypoint = run.buffer.emit[0]
+    entries = []
+    for step in range(4):
+        entries += [((waypoint + step) % 64, 0, 10, link_pose(rng, origin), 40, False),
+                    ((waypoint + step) % 64, 2, 10, link_pose(rng, origin), 2, False),
+                    ((waypoint + step) % 64, 1, 10, link_pose(rng, origin), 0, False)]
+    run.stream(entries)
+    run.settle()
+    run.read(DROP_COUNT)
     run.end()
     return run
 
@@ -1043,6 +1127,14 @@ def run_reset():
     run.settle()
     run.read(DROP_COUNT)
     run.read(MISS_COUNT)
+    # the group of three words issues 6 cycles after its pose and reaches the partitions 3 cycles
+    # later; the reset falls between its first and its last operand
+    run.note("reset inside a group")
+    index = len(run.poses)
+    run.stream([(run.buffer.emit[0] % 64, 0, 24, link_pose(rng, origin), 40, False)])
+    run.op(OP_WAIT_ACCEPTED, a=index)
+    run.wait_cycles(9)
+    run.reset(6)
     run.note("reset during a refill")
     run.fill(RANDOM_B, 1, wait=True)
     run.refill(1)
@@ -1141,7 +1233,7 @@ def run_stalls():
     run.stream(sweep_entries(run, 16, origin, 50))
     run.settle()
     run.note("stalls everywhere")
-    run.axi_mode(True)
+    run.axi_mode(AXI_RANDOM)
     run.credits(63, mode=1, delay=30)
     run.fill(FIELD_A, 1, gap=4, stalls=True, probe=True)
     links, words = build_table(rng, [30, 3, 17, 9], start=16)
@@ -1235,7 +1327,7 @@ def run_csr():
     run.read(STATUS)
     run.read(ERROR)
     run.note("axi in either order")
-    run.axi_mode(True)
+    run.axi_mode(AXI_RANDOM)
     for k in range(24):
         address = rng.choice((MARGIN, ORIGIN, SPH_DATA + 4 * rng.randrange(8), LINK + 4 * rng.randrange(16)))
         data = rng.randrange(1 << 32)
@@ -1258,6 +1350,19 @@ def run_csr():
     run.read(DROP_COUNT)
     run.write(MISS_COUNT, 0x00000001)
     run.read(MISS_COUNT)
+    run.note("ready after valid")
+    run.axi_mode(AXI_WAIT_VALID)
+    for address in (ID, MARGIN, ORIGIN, LINK + 8, SPH_DATA + 12, SPH_COMMIT, 0x0030):
+        run.read(address)
+    run.write(MARGIN, 0x0321)
+    run.write(ORIGIN, 0x00050607)
+    run.write(LINK + 8, 3 | 9 << 8)
+    run.write(0x0030, 1)
+    run.read(MARGIN)
+    run.read(ORIGIN)
+    run.read(LINK + 8)
+    run.axi_mode(AXI_PLAIN)
+    run.read(ID)
     run.end()
     return run
 

@@ -123,7 +123,7 @@ module gsdf_top_tb;
 
     // vectors
     reg [191:0] script_mem [0:SCRIPT_DEPTH-1];
-    reg [223:0] pose_mem [0:POSE_DEPTH-1];
+    reg [239:0] pose_mem [0:POSE_DEPTH-1];
     reg [319:0] group_mem [0:GROUP_DEPTH-1];
     reg [255:0] tile_mem [0:IMAGE_COUNT*512-1];
     string test_name;
@@ -217,6 +217,10 @@ module gsdf_top_tb;
     integer     pose_acc [0:POSE_DEPTH-1];
     integer     pose_accepted = 0;
     integer     pose_probes = 0;
+    integer     pose_last_accept = -NEVER;
+    integer     ready_after_cycle = -1;
+    integer     ready_after_pose = 0;
+    integer     ready_after_checked = 0;
 
     always @(negedge core_clk) begin : drive_pose
         reg [1:0] decision;
@@ -231,6 +235,9 @@ module gsdf_top_tb;
             pose_valid = 1'b1;
         end else if (pose_next < pose_end) begin
             decision = gap_step(pose_random, pose_gap, pose_stall_left);
+            // some poses wait a set number of idle cycles after the previous acceptance
+            if (cycle - pose_last_accept <= pose_mem[pose_next][231:224])
+                decision = 2'd1;
             if (decision == 2'd2)
                 pose_stall_left = 16 + pose_random[21:16];
             if (pose_stall_left > 0)
@@ -357,6 +364,8 @@ module gsdf_top_tb;
 
     // axi4-lite master: driven after each ctrl_clk edge, sampled at the next
     reg         axi_random_mode = 1'b0;
+    // a master may wait for bvalid and rvalid before it raises bready and rready
+    reg         axi_wait_valid = 1'b0;
     reg  [63:0] axi_random = 64'h2233445566778899;
 
     reg         write_active = 1'b0;
@@ -372,6 +381,7 @@ module gsdf_top_tb;
     reg         write_both = 1'b0;
     integer     write_config_slot = -1;
     integer     writes_checked = 0;
+    integer     waited_handshakes = 0;
 
     reg         read_active = 1'b0;
     reg  [15:0] read_addr = 16'd0;
@@ -388,9 +398,15 @@ module gsdf_top_tb;
     reg         data_waiting = 1'b0;
     reg  [33:0] data_held = 34'd0;
 
+    // while awvalid and wvalid are low, the bus often keeps the last write address with all
+    // strobes set, and carries other data
     always @(negedge core_clk) begin : drive_axi
+        reg [15:0] idle_addr;
+        reg [3:0]  idle_strb;
         if (cycle % 2 == 1) begin
             axi_random = next_random(axi_random);
+            idle_addr = axi_random[54] ? write_addr : axi_random[15:0];
+            idle_strb = axi_random[55] ? 4'hf : axi_random[51:48];
             if (write_active) begin
                 if (!write_aw_done && write_aw_delay == 0) begin
                     axil_awvalid = 1'b1;
@@ -399,7 +415,7 @@ module gsdf_top_tb;
                     if (write_aw_delay > 0)
                         write_aw_delay = write_aw_delay - 1;
                     axil_awvalid = 1'b0;
-                    axil_awaddr = axi_random[15:0];
+                    axil_awaddr = idle_addr;
                 end
                 if (!write_w_done && write_w_delay == 0) begin
                     axil_wvalid = 1'b1;
@@ -410,16 +426,16 @@ module gsdf_top_tb;
                         write_w_delay = write_w_delay - 1;
                     axil_wvalid = 1'b0;
                     axil_wdata = axi_random[47:16];
-                    axil_wstrb = axi_random[51:48];
+                    axil_wstrb = idle_strb;
                 end
-                axil_bready = axi_random_mode ? axi_random[52] : 1'b1;
+                axil_bready = axi_wait_valid ? (axil_bvalid === 1'b1) : axi_random_mode ? axi_random[52] : 1'b1;
             end else begin
                 axil_awvalid = 1'b0;
                 axil_wvalid = 1'b0;
-                axil_bready = axi_random_mode ? axi_random[52] : 1'b0;
-                axil_awaddr = axi_random[15:0];
+                axil_bready = axi_wait_valid ? (axil_bvalid === 1'b1) : axi_random_mode ? axi_random[52] : 1'b0;
+                axil_awaddr = idle_addr;
                 axil_wdata = axi_random[47:16];
-                axil_wstrb = axi_random[51:48];
+                axil_wstrb = idle_strb;
             end
             if (read_active) begin
                 if (!read_ar_done && read_ar_delay == 0) begin
@@ -431,11 +447,11 @@ module gsdf_top_tb;
                     axil_arvalid = 1'b0;
                     axil_araddr = axi_random[63:48];
                 end
-                axil_rready = axi_random_mode ? axi_random[53] : 1'b1;
+                axil_rready = axi_wait_valid ? (axil_rvalid === 1'b1) : axi_random_mode ? axi_random[53] : 1'b1;
             end else begin
                 axil_arvalid = 1'b0;
                 axil_araddr = axi_random[63:48];
-                axil_rready = axi_random_mode ? axi_random[53] : 1'b0;
+                axil_rready = axi_wait_valid ? (axil_rvalid === 1'b1) : axi_random_mode ? axi_random[53] : 1'b0;
             end
         end
     end
@@ -752,10 +768,12 @@ module gsdf_top_tb;
                     fail("read data without an accepted read address");
                 if (write_active && write_both && axil_bvalid && axil_bready) begin
                     writes_checked = writes_checked + 1;
+                    if (axi_wait_valid)
+                        waited_handshakes = waited_handshakes + 1;
                     if (write_flags[1:0] != 2'd3 && axil_bresp !== write_flags[1:0])
                         fail($sformatf("write 0x%04h = 0x%08h strobe %b: response %0d, expected %0d",
                                        write_addr, write_data, write_strb, axil_bresp, write_flags[1:0]));
-                    if (!write_flags[8] && !axi_random_mode && cycle != write_cycle + 2)
+                    if (!write_flags[8] && !axi_random_mode && !axi_wait_valid && cycle != write_cycle + 2)
                         fail($sformatf("write 0x%04h: response %0d core cycles after the write, expected in the next ctrl_clk cycle",
                                        write_addr, cycle - write_cycle));
                     if (write_config_slot >= 0)
@@ -808,6 +826,8 @@ module gsdf_top_tb;
                 end
                 if (read_active && read_ar_done && axil_rvalid && axil_rready) begin
                     read_value = axil_rdata;
+                    if (axi_wait_valid)
+                        waited_handshakes = waited_handshakes + 1;
                     if (!read_poll) begin
                         reads_checked = reads_checked + 1;
                         if (axil_rresp !== read_flags[1:0])
@@ -824,10 +844,22 @@ module gsdf_top_tb;
                 end
             end
 
-            // pose stream
+            // pose stream; some poses leave the queue with room and an awaited successor, so
+            // pose_ready must stay 1 in the next cycle
+            if (cycle == ready_after_cycle) begin
+                ready_after_checked = ready_after_checked + 1;
+                if (pose_ready !== 1'b1)
+                    fail($sformatf("pose_ready %b in the cycle after pose %0d %s was accepted, expected 1",
+                                   pose_ready, ready_after_pose, tag_text(pose_mem[ready_after_pose][207:192])));
+            end
             if (pose_offered && pose_valid && pose_ready === 1'b1 && pose_current < pose_end) begin
                 pose_offered = 1'b0;
                 pose_acc[pose_current] = cycle;
+                pose_last_accept = cycle;
+                if (pose_mem[pose_current][232]) begin
+                    ready_after_cycle = cycle + 1;
+                    ready_after_pose = pose_current;
+                end
                 if (pose_mem[pose_current][223:208] < 16'hfffe)
                     stored_since_reset = stored_since_reset + 1;
                 pose_next = pose_current + 1;
@@ -1018,8 +1050,14 @@ module gsdf_top_tb;
             $display("CHECKED credits: %0d returned, no result without a credit", credits_total);
             $display("CHECKED axi4-lite: %0d write responses, %0d reads (data and response), %0d status polls",
                      writes_checked, reads_checked, polls);
+            if (waited_handshakes > 0)
+                $display("CHECKED axi4-lite: %0d responses taken by a master that raises bready and rready only after bvalid and rvalid",
+                         waited_handshakes);
             $display("CHECKED streams: %0d poses accepted, %0d tile beats accepted, %0d pose_ready and %0d tile_tready probes",
                      pose_accepted, tile_beats_total, pose_probes, tile_probes);
+            if (ready_after_checked > 0)
+                $display("CHECKED pose_ready: 1 in the cycle after %0d poses that leave the queue with room and an awaited successor",
+                         ready_after_checked);
             $display("CHECKED traj_out: %0d cycles against traj_in two cycles before, every bit rising %0s and falling %0s",
                      traj_checked, (&traj_rise) ? "yes" : "no", (&traj_fall) ? "yes" : "no");
             if (latency_worst >= 0)
@@ -1239,6 +1277,7 @@ module gsdf_top_tb;
                 end
                 OP_AXI_MODE: begin
                     axi_random_mode = op_a[0];
+                    axi_wait_valid = op_a[1];
                 end
                 OP_CUT: begin
                     if (expect_next > op_a)
