@@ -62,8 +62,12 @@ Number formats
      - signed, LSB 2^-8
      - 32
 
-``W_ROT`` is a parameter of ``gsdf_part`` with a default of 12; 10 to 14 are
-supported. It is not overridden at the top.
+``W_ROT`` is a parameter of ``gsdf_part``; 10 to 14 are supported and it is
+not overridden at the top. Its value is 10, the width whose partition comes
+nearest the 28,000-cell estimate: at the first synthesis (ORFS, ASAP7) the
+partition had 30,276 cells with W_ROT = 12 and 28,987 with W_ROT = 10. A
+coefficient of W_ROT = 10 bits resolves 1/256, which moves a sphere centre by
+at most 3 x 128 / 512 = 0.75 voxel at the edge of the range.
 
 Pose word (192 bits, fields LSB first, 16 bits each): r00, r01, r02, r10, r11,
 r12, r20, r21, r22 (signed Q2.14), tx, ty, tz (signed Q8.8, world frame). Field

@@ -641,17 +641,21 @@ def run_wrot():
             result = run.group(pose, records, rng.randrange(1 << 16))
             assert result[4] == len(records)
 
+    # coefficients at the rounding and saturation edges of W_ROT
+    half = 1 << (15 - W_ROT)
+    scale = 1 << (W_ROT - 2)
     for _ in range(8):
-        row = [rng.choice((8, 16, 23)), rng.choice((0x7FFF, -32768, 0x2AAB)), rng.choice((0x7FF8, -32761, -0x2AAB))]
-        pose = row + [0, rng.choice((0x4000, 0x4008)), 0, 0, 0, rng.choice((-0x4000, 0x3FF8))] + [0, 0, 0]
+        row = [rng.choice((half, 2 * half, 3 * half - 1)), rng.choice((0x7FFF, -32768, 0x2AAB)),
+               rng.choice((0x8000 - half, half - 32769, -0x2AAB))]
+        pose = row + [0, rng.choice((0x4000, 0x4000 + half)), 0, 0, 0, rng.choice((-0x4000, 0x4000 - half))] + [0, 0, 0]
         coeffs = [gsdf.round_coeff(r, W_ROT) for r in row]
         assert coeffs[0] == 1
         records = []
         for _ in range(64):
             cy = rng.randrange(-400, 400)
             cz = rng.randrange(-400, 400)
-            wanted = rng.choice((510, 511, 512, 513))
-            cx = (wanted - coeffs[1] * cy - coeffs[2] * cz) % 1024 + 1024 * rng.randrange(-3, 3)
+            wanted = scale // 2 + rng.choice((-2, -1, 0, 1))
+            cx = (wanted - coeffs[1] * cy - coeffs[2] * cz) % scale + scale * rng.randrange(-3, 3)
             records.append(record((cx, cy, cz), rng.randrange(256), rng.randrange(1, 256)))
         run.group(pose, records, rng.randrange(1 << 16))
     return run

@@ -3,7 +3,7 @@ import sys
 from fractions import Fraction
 from math import floor
 
-DEFAULT_W_ROT = 12
+DEFAULT_W_ROT = 10
 L_PART = 22
 L_TOP = 29
 WINDOW_SIZE = (32, 16, 16)

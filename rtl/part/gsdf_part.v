@@ -1,5 +1,5 @@
 module gsdf_part #(
-    parameter W_ROT = 12
+    parameter W_ROT = 10
 ) (
     input  wire         core_clk,
     input  wire         rst_n,
