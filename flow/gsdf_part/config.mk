@@ -30,13 +30,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# outline: four partitions and three channels of 12 um fill the top's 430 um width, so the width
-# is (430 - 36) / 4 = 98.5 um, down to a multiple of 0.432 um (site 0.054 um, M5 pitch 0.048 um).
-# The height is what a top die of 430 / 1.6 = 268.75 um leaves below its 84 um tile SRAMs, with
-# 1.08 um margins and a 22 um band for stations: 160.6 um, down to a multiple of 2.16 um (row
-# 0.27 um, M4 pitch 0.048 um). Cells, scan flops, taps and banks then fill 63% of the core.
-export PART_WIDTH ?= 98.064
-export PART_HEIGHT ?= 159.84
+# outline: the partition starts at 52% utilization (cells after the scan swap, taps and the
+# eight banks, 9,420 um2 at W_ROT = 10, over the core), and the top keeps about 1.6:1 with four
+# partitions, three 12 um channels and a 108.16 um band above them (84 um tile SRAMs, 2.16 um of
+# margin and 22 um for the stations). Width w and height h then satisfy
+# 4w + 36 = 1.6 (h + 108.16) and (w - 1.08)(h - 1.08) = 9,420 / 0.52, so w = 104.7 um and
+# h = 176 um. Rounded to the site and M5 pitch (0.432 um) and to eight rows (2.16 um), the
+# outline is 104.544 x 174.96 um, which gives 52.4% and a top of 454.2 x 283.1 um (1.60:1).
+export PART_WIDTH ?= 104.544
+export PART_HEIGHT ?= 174.96
 # rails stay two rows clear of the die's edges
 export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export CORE_AREA = 0.54 0.54 $(shell awk 'BEGIN { print $(PART_WIDTH) - 0.54, $(PART_HEIGHT) - 0.54 }')
@@ -76,6 +78,6 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # scan chains and placement checks
-export PART_UTIL_TARGET = 63
-export PART_UTIL_PLACED_MAX = 72
+export PART_UTIL_TARGET = 52
+export PART_UTIL_PLACED_MAX = 62
 export SCAN_CHAINS = 2
