@@ -103,3 +103,8 @@ ci-flow: part-place
 
 # top level
 -include flow/gsdf_top/top.mk
+
+# the checks of every landing
+.PHONY: ci
+ci:
+	bash .ci/steps

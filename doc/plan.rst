@@ -383,6 +383,72 @@ stations have no reset and no clock gate and are scan-chained like any other
 register. ``traj_in[k]`` and ``traj_out[k]`` sit at the same y position on
 the west and east edges.
 
+Floorplan
+---------
+
+The top die is a rectangle of 1.6:1 with the four partitions in a row along
+its south edge and a band across its north edge that holds the SRAMs, dispatch,
+the stations, the reduction tree and the control registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Derivation
+   * - ``gsdf_part``
+     - 104.544
+     - 174.96
+     - 52% starting utilization and the top's 1.6:1, below
+   * - ``gsdf_top``
+     - 454.2
+     - 283.1
+     - four partitions, three 12 um channels; partition height plus a
+       108.16 um band
+
+The partition's starting area is about 9,420 um2: 5,618 um2 of banks
+(8 x 16.72 x 42.0 um) and about 3,800 um2 of cells after the scan swap, with
+taps. That figure is the first placement's 9,546 um2 at W_ROT = 12 less the
+126 um2 that W_ROT = 10 saved in synthesis (run P2 and the synthesis of P3 in
+the run record).
+At 52% its core must be 18,115 um2. The top's width is 4w + 36 um and its
+height h + 108.16 um, where the band holds the 84 um tile SRAMs flush with the
+north edge, 2.16 um of margin and 22 um of station rows. Setting the ratio to
+1.6 and the core, with a 0.54 um margin on each side, to 18,115 um2 gives
+w = 104.7 um and h = 176 um. The outline is rounded down to the site and M5
+pitch (0.432 um) in width and to eight rows (2.16 um) in height, which gives
+52.4% by the estimate and 52.5% measured after placement and repair (run P3),
+and a top of 1.60:1.
+
+Partition
+   Pins on the north edge only, on M5 between the M5 power straps. The eight
+   banks stand in two rows of four along the south edge as facing pairs: bank
+   (px, py, pz) is in gather channel px and row py, the bank with pz = 0 west
+   of the channel and mirrored, so that the pin edges of each pair face the
+   channel, which holds the bank address registers and the lane selects. The
+   datapath fills the area north of the banks. Routing uses M2 to M6.
+
+Top
+   The pose and sphere-table SRAMs stand as a facing pair around dispatch near
+   the west edge; the tile SRAMs stand as two facing pairs (T0 and T1, T2 and
+   T3) around channels of about 20 um that hold each slot's write registers and
+   read multiplexers. Every SRAM is flush with the north edge, and its data
+   stays in its channel. The operand root sits beside the pose and sphere-table
+   pair; the west and east stations of the operand, window and result buses sit
+   in the band above partitions 0 and 1 and 2 and 3. ``traj_in`` pins are on the
+   west edge and ``traj_out`` pins on the east edge at the same y positions, in
+   the same order, with the two stations about a third and two thirds of the
+   way across. ``core_clk`` and ``ctrl_clk`` enter at the centre of the north
+   edge. The partitions own M1 to M6, so the top crosses them on M7 only;
+   west-to-east buses run in the band on M4 and M6, and on M6 over the SRAMs.
+
+Power
+   The partition has M1 and M2 rails, M5 straps (2.7 um pitch) and M6 straps
+   (5.4 um pitch), which are its supply pins. The top adds M7 straps and an
+   M8/M9 mesh fed from the chip's bumps. The static drop budget is 0.5% inside
+   the partition and 2.5% in the top grid.
+
 Clocks and reset
 ----------------
 
