@@ -5,8 +5,9 @@ The plan was reviewed by reading, against the requirements, before design
 work started. Each finding below gives its failing case, its severity, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A second reading of the plan added the cases SR-1 to SR-4. The bench runs
-are those of the top-level bench (``+test=NAME``); "open" means that the run
-or report does not exist yet or has not passed.
+are those of the top-level bench (``+test=NAME``). "RTL passes" means that the
+run passes on the RTL in ``make ci``; no netlist has been simulated yet. "Open"
+means that the run or report does not exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +28,18 @@ or report does not exist yet or has not passed.
        The specification derives that e cannot leave Q10.8 and that the
        partial sums cannot overflow 32 bits; only the final reduction level
        saturates
-     - bench ``extremes``; partition bench ``extremes``; model self-check
-     - see README
+     - bench ``extremes``; partition bench ``extremes`` and ``wrot``; model
+       self-check
+     - RTL passes
    * - DR-2
      - ``tile_tready`` decided from this beat's ``tile_tdest`` has -120 ps of
        slack; ``pose_ready`` decided from ``pose_tag`` has 70 ps
      - high
      - both ready outputs come from registers, with holding registers;
        ``pose_ready`` is predicted from the next expected pose
-     - bench ``ready``; port timing report (ready paths start at a register)
-     - see README
+     - bench ``fill_stall`` and ``stalls`` (ready probed against the offered
+       beat); port timing report (ready paths start at a register, open)
+     - RTL passes
    * - DR-3
      - a refill started when dispatch stops issuing meets the last group's
        bank reads; a sphere-table commit meets a dispatch read; link and
@@ -45,8 +48,8 @@ or report does not exist yet or has not passed.
      - busy until the partial results leave the partitions; configuration
        writes granted only while not busy, else SLVERR; refill waits for not
        busy; disable stops at a group boundary
-     - bench ``modes``
-     - see README
+     - bench ``refill``
+     - RTL passes
    * - DR-4
      - a pose that dispatch never takes (stray link, late duplicate) blocks
        the pose stream for good
@@ -54,7 +57,7 @@ or report does not exist yet or has not passed.
      - every pose is accepted; stray, duplicate and late ones are dropped and
        counted; disable empties the buffer
      - bench ``poses``
-     - see README
+     - RTL passes
    * - DR-5
      - a reset of the block alone loses the receiver's credits, so results
        stop for good
@@ -62,21 +65,21 @@ or report does not exist yet or has not passed.
      - the receiver shares ``rst_n`` and returns its whole depth after reset;
        stated in the integration notes
      - bench ``reset``
-     - see README
+     - RTL passes
    * - DR-6
      - 256 spheres fit in 64 words only when every link is padded to a
        multiple of four; padded slots outside the window were counted
      - medium
      - padding rule stated; only spheres of weight not 0 are counted
-     - bench ``padding``
-     - see README
+     - bench ``miss``
+     - RTL passes
    * - DR-7
      - abutted tile SRAMs cannot reach their pins, which all lie on one M4
        edge
      - high
      - facing pairs, one of each mirrored, around channels of about 20 um
      - top floorplan and global route, layout picture in runs/
-     - open
+     - floorplan done; global route open
    * - DR-8
      - horizontal tracks across a tile SRAM column overflow (2,360 wires
        against 1,690 tracks)
@@ -84,7 +87,7 @@ or report does not exist yet or has not passed.
      - SRAM data and ``tile_tdata`` stay in the channels; the operand root
        sits beside the pose and sphere-table pair
      - bus plan crossing count; global-route congestion map of the band
-     - open
+     - open: the first global route overflowed over T1 and T2 (run T1)
    * - DR-9
      - a result buffer per group in flight brings the top to 14,000 to
        16,000 cells against 13,000
@@ -92,7 +95,7 @@ or report does not exist yet or has not passed.
      - dispatch reserves a credit at issue, so a result never waits and the
        top holds only the output register
      - bench ``credits``; top cell count at the first synthesis
-     - see README
+     - RTL passes
    * - DR-10
      - claim that balancing the top to the partitions' insertion delay
        leaves no room in the output budgets
@@ -100,7 +103,7 @@ or report does not exist yet or has not passed.
      - budgets count from the mean clock arrival at the port registers; the
        port registers are kept within the allowed spread
      - signoff timing at each level; flat timing run
-     - open
+     - open: no clock tree yet
    * - SR-1
      - the origin can only be written in a gap of about 480 ns during a
        refill, otherwise buffered groups use the new field with the old
@@ -109,8 +112,8 @@ or report does not exist yet or has not passed.
      - ORIGIN is a next-origin register, writable at any time; an accepted
        refill captures it and drives it to the partitions after the drain,
        before the first beat
-     - bench ``modes``
-     - see README
+     - bench ``refill`` (ORIGIN written while busy)
+     - RTL passes
    * - SR-2
      - a fill can overwrite the slot while an accepted refill waits for the
        drain, so the broadcast sends a mix of new and old words
@@ -118,8 +121,8 @@ or report does not exist yet or has not passed.
      - the command checks and locks its slot in one step; fills into a
        locked slot wait until its last broadcast read; the command is refused
        if a fill into it has begun
-     - bench ``modes``
-     - see README
+     - bench ``refill`` (refill during a fill, fill into a locked slot)
+     - RTL passes
    * - SR-3
      - a configuration write accepted while idle reaches the SRAM one
        control cycle later and can meet a group that issued in between
@@ -127,8 +130,8 @@ or report does not exist yet or has not passed.
      - configuration writes are requested from dispatch in the core domain
        and granted only while not busy; no group issues until the write is
        done; refused writes return SLVERR
-     - bench ``modes``
-     - see README
+     - bench ``refill`` (writes while busy, writes that meet an issue)
+     - RTL passes
    * - SR-4
      - enabling in mid-stream evaluates poses of the previous iteration for
        waypoints 2 and 3 and drops the right ones
@@ -136,4 +139,4 @@ or report does not exist yet or has not passed.
      - after reset or enable, poses are dropped and counted until waypoint 0
        of link 0 arrives
      - bench ``poses``
-     - see README
+     - RTL passes

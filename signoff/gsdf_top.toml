@@ -25,3 +25,10 @@ model = ["tb/models/fakeram_256x64.v"]
 synth = "build/gsdf_top/synth.v"
 odb = "build/gsdf_top/final.odb"
 gds = "build/gsdf_top/final.gds"
+
+# the hardened partition, by its abstract and the partition run's layout
+[[macro]]
+name = "gsdf_part"
+lef = "build/gsdf_top/abstract/gsdf_part.lef"
+gds = "build/gsdf_part/final.gds"
+lib = { slow = "build/gsdf_top/abstract/gsdf_part_slow.lib", typical = "build/gsdf_top/abstract/gsdf_part_typ.lib", fast = "build/gsdf_top/abstract/gsdf_part_fast.lib" }

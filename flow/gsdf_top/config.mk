@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = gsdf_top
+export DESIGN_NICKNAME = gsdf_top
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+TOP_REPO ?= $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# sources: the top's RTL; gsdf_part is a black box by its Liberty view
+TOP_RTL_FILES ?= $(sort $(wildcard $(TOP_REPO)/rtl/top/*.v $(TOP_REPO)/rtl/common/*.v))
+export VERILOG_FILES = $(TOP_RTL_FILES)
+export SDC_FILE = $(TOP_REPO)/constraints/gsdf_top_func.sdc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# parallel-prefix adders in place of the stock full-adder map, for the
+# reduction tree and the saturating counters at 938 ps
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# macros: the SRAMs' views and the partition's (abstract or stand-in, from top.mk)
+TOP_SRAM_LEFS = $(TOP_ASAP7)/lef/fakeram7_64x256.lef $(TOP_ASAP7)/lef/fakeram7_256x256.lef
+TOP_SRAM_LIBS = $(TOP_ASAP7)/lib/NLDM/fakeram7_64x256.lib $(TOP_ASAP7)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(TOP_PART_LEF)
+export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
+
+# corners: synthesis at SS; the flow times SS and FF
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_PART_FAST_LIB)
+
+# floorplan: four 104.544 um partitions and three 12 um channels in a 454.2 um core, and a
+# 108 um band of 84 um tile SRAMs and station rows above their 174.96 um; 1.08 um margins
+# make the die 456.408 x 285.12 um, 1.60:1
+export DIE_AREA = 0 0 456.408 285.12
+export CORE_AREA = 1.08 1.08 455.328 284.04
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# traj stations placed by hand; scan flops swapped in the floorplan, chains
+# stitched by location after global placement
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/stations.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.60
+# the placer's congestion inflation cycles without converging here, at 10%
+# utilization with the partitions' pins along one edge
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100

@@ -1,0 +1,98 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_REPO := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+TOP_OPENROAD ?= $(TOP_FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
+TOP_YOSYS ?= $(TOP_FLOW_HOME)/../tools/install/yosys/bin/yosys
+TOP_THREADS ?= 6
+TOP_BUILD ?= $(TOP_REPO)/build/gsdf_top
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/gsdf_top/base
+TOP_TECH_LEF = $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# the platform's list is replaced on make's command line: DFFHQx4 has no scan
+# twin, and SDFH stays usable so that repair may size the scan flops
+TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# partition views: the abstract of the placed partition once it exists, else a stand-in
+TOP_PART_RTL ?= $(TOP_REPO)/rtl/part/gsdf_part.v
+TOP_PART_BUILD ?= $(TOP_REPO)/build/gsdf_part
+TOP_PART_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_PART_BUILD)/,final.odb routed.odb cts.odb placed.odb)))
+TOP_PART_SDC ?= $(TOP_REPO)/constraints/gsdf_part_func.sdc
+TOP_PART_SIZE ?= 104.544 174.96
+TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
+TOP_STANDIN_DIR ?= $(TOP_BUILD)/standin
+ifneq ($(wildcard $(TOP_ABSTRACT_DIR)/gsdf_part.lef),)
+TOP_PART_LEF = $(TOP_ABSTRACT_DIR)/gsdf_part.lef
+TOP_PART_SLOW_LIB = $(TOP_ABSTRACT_DIR)/gsdf_part_slow.lib
+TOP_PART_FAST_LIB = $(TOP_ABSTRACT_DIR)/gsdf_part_fast.lib
+else
+TOP_PART_LEF = $(TOP_STANDIN_DIR)/gsdf_part.lef
+TOP_PART_SLOW_LIB = $(TOP_STANDIN_DIR)/gsdf_part_slow.lib
+TOP_PART_FAST_LIB = $(TOP_STANDIN_DIR)/gsdf_part_fast.lib
+endif
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TOP_REPO=$(TOP_REPO) TOP_PART_LEF=$(TOP_PART_LEF) \
+  TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+  $(if $(TOP_RTL_FILES),TOP_RTL_FILES='$(TOP_RTL_FILES)')
+
+.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-final top-report top-images top-early top-clean
+
+# stand-in views from the partition's ports
+top-standin: $(TOP_STANDIN_DIR)/gsdf_part.lef
+$(TOP_STANDIN_DIR)/gsdf_part.lef: $(TOP_PART_RTL) $(TOP_FLOW_DIR)/standin.tcl
+	mkdir -p $(TOP_STANDIN_DIR)
+	$(TOP_YOSYS) -q -p "read_verilog -sv -lib $(TOP_PART_RTL); write_verilog -blackboxes $(TOP_STANDIN_DIR)/gsdf_part_ports.v"
+	TECH_LEF=$(TOP_TECH_LEF) TOP_PART_PORTS=$(TOP_STANDIN_DIR)/gsdf_part_ports.v \
+	  TOP_PART_SIZE='$(TOP_PART_SIZE)' TOP_STANDIN_DIR=$(TOP_STANDIN_DIR) \
+	  $(TOP_OPENROAD) -exit -no_init -threads 1 $(TOP_FLOW_DIR)/standin.tcl
+
+# abstract of the placed partition, one corner a session
+top-abstract:
+	test -f '$(TOP_PART_ODB)'
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	for corner in slow typ fast; do \
+	  TOP_PART_ODB=$(TOP_PART_ODB) TOP_PART_SDC=$(TOP_PART_SDC) TOP_CORNER=$$corner \
+	  TOP_ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) TOP_PLATFORM=$(TOP_FLOW_HOME)/platforms/asap7 \
+	  $(TOP_OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/abstract.tcl || exit 1; \
+	done
+
+top-synth: $(TOP_PART_LEF)
+	$(TOP_ORFS) synth
+	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	grep -E "Number of cells|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+	ln -sf $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+
+# the later stages, not yet tuned: the tree, routing and the final views
+top-final: top-place
+	$(TOP_ORFS) finish
+	ln -sf $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sf $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+top-report:
+	mkdir -p $(TOP_REPO)/runs
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report \
+	  TOP_STAGE=3_place TOP_SDC=3_place.sdc TOP_REPORT=$(TOP_REPO)/runs/gsdf_top_placed_timing.txt
+
+top-images:
+	mkdir -p $(TOP_REPO)/runs
+	for view in floorplan:floorplan placement:placed; do \
+	  QT_QPA_PLATFORM=offscreen TOP_VIEW=$${view%%:*} TOP_RESOLUTION=0.4 TOP_AREA= \
+	  TOP_ODB=$(TOP_BUILD)/$${view##*:}.odb TOP_IMAGE=$(TOP_REPO)/runs/gsdf_top_$${view##*:}.png \
+	  $(TOP_OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/image.tcl || exit 1; \
+	done
+
+top-early:
+	cd $(TOP_REPO) && signoff run signoff/gsdf_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
