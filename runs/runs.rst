@@ -53,13 +53,33 @@ and DRC counts are not yet measured.
    * - T1
      - top, 430 x 270 um, abstract of P2
      - placement, after repair
-     - +14.9
+     - +49.7
+     - 0
+     - -13 (FF)
+     - about 15,000 (trial, 5 iterations)
+     - not run
+     - 21,480
+     - 3,401 um2 cells
+   * - T2
+     - top, 456.408 x 285.12 um, stale abstract
+     - placement, after repair
+     - +41.2
      - 0
      - not read
      - not run
      - not run
-     - 21,393
-     - see T1
+     - 21,713
+     - discarded
+   * - T3
+     - top, 456.408 x 285.12 um, abstract of P3
+     - placement, after repair
+     - +6.3
+     - 0
+     - not read
+     - not run
+     - not run
+     - 21,872
+     - 21.1% SLVT
 
 P1: the shared multiplier operand select
 ----------------------------------------
@@ -99,10 +119,39 @@ The placement check reported::
 Not checked in these runs: hold after repair (no clock tree yet), routing,
 and every sign-off check beyond ``--early``.
 
-T1: the first top placement
----------------------------
+T1: the first top placement and its trial global route
+-------------------------------------------------------
 
 T1 placed the top on the first floorplan (430 x 270 um) with the abstract of
-the P2 partition. Worst setup slack was +14.9 ps, on ``scan_out[10]`` from a
-reduction station; no endpoint failed. T1's outline predates P3, so the top
-must be placed again on the 52% outline.
+the P2 partition: worst setup slack +49.7 ps, no slew, capacitance or fanout
+violation. Two settings came from earlier attempts: the stock adder map left
+the reduction tree and the drop counter 257 ps short, so the top uses the
+same adder and Vt settings as the partition; and ``scan_en`` and
+``scan_mode`` are held at 0 in the functional SDC, because ``scan_en`` with
+its 375 ps budget and the partition's scan-enable setup missed by 154 ps.
+The shift mode times ``scan_en`` at 10 ns.
+
+A trial global route of five congestion iterations overflowed by about
+15,000 units, almost all horizontal, over tiles T1 and T2 (x 172 to 258 um).
+One write register fed all four tile SRAMs and one 4:1 multiplexer read them,
+so 256-bit buses crossed both SRAM columns on M6, the only free horizontal
+layer there. The tile RTL now has a write register and a registered 2:1 read
+multiplexer in each slot's channel, so one 256-bit bus leaves each channel;
+the port timing is unchanged and the top bench passes. Its global route has
+not been repeated in this record.
+
+T2 and T3: the top on the 52% outline
+-------------------------------------
+
+T2 took its partition abstract from a trial clock-tree database of the old
+outline, which the abstract target prefers to the placed one, and placed
+98 um partitions in the new die; it was discarded. T3 used the abstract of
+the P3 placement. The worst paths are now ``rst_n`` into the band::
+
+       6.3       27  port rst_n -> u_win_bcast
+      16.5       14  port rst_n -> u_reduce
+      22.6       82  port rst_n -> u_csr
+
+The reset enters at the centre of the north edge with a 375 ps budget and
+reaches registers up to 230 um away. Clocks are ideal and hold is not
+repaired, so neither figure is a sign-off figure.

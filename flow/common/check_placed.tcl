@@ -204,6 +204,22 @@ if {$utilization > $::env(PART_UTIL_PLACED_MAX)} {
   fail "utilization: [format %.1f $utilization]% is above $::env(PART_UTIL_PLACED_MAX)%"
 }
 
+# threshold-voltage flavours: SLVT at most 35% of the logic cells, taps and fill aside
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} { dict incr flavours $flavour }
+}
+set flavoured [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+if {$flavoured == 0} {
+  fail "flavours: no ASAP7 standard cell found"
+} else {
+  set slvt_share [expr {100.0 * [dict get $flavours SL] / $flavoured}]
+  puts "check: SLVT [format %.1f $slvt_share]% of $flavoured cells (LVT [dict get $flavours L], RVT [dict get $flavours R])"
+  if {$slvt_share > 35.0} { fail "flavours: SLVT is [format %.1f $slvt_share]% of the cells, above 35%" }
+}
+
 # banks: eight, fixed, unrotated, on the south half as facing pairs with pins on M4 tracks
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 if {[llength $banks] != 8} { fail "banks: [llength $banks] found, 8 expected" }

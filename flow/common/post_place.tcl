@@ -1,6 +1,10 @@
 # setup repair with ideal clocks; hold waits for the tree
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# SLVT is held to 35% of the cells: swap to slower flavours where a path keeps 60 ps, which the
+# clock tree and routing will need (P3 placed at 36.1% SLVT without this)
+repair_timing -recover_power 100 -setup_margin 60
 detailed_placement
 check_placement -verbose
 

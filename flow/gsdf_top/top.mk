@@ -38,7 +38,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
   TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
   $(if $(TOP_RTL_FILES),TOP_RTL_FILES='$(TOP_RTL_FILES)')
 
-.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-final top-report top-images top-early top-clean
+.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-final top-report top-images top-early top-clean top-congestion
 
 # stand-in views from the partition's ports
 top-standin: $(TOP_STANDIN_DIR)/gsdf_part.lef
@@ -96,3 +96,10 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+# trial global route of the placed top and its congestion map
+top-congestion:
+	mkdir -p $(TOP_REPO)/runs
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_BUILD)/placed.odb TOP_REPORT=$(TOP_REPORTS)/congestion_trial.rpt \
+	  TOP_IMAGE=$(TOP_REPO)/runs/gsdf_top_congestion.png \
+	  $(TOP_OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/congestion.tcl

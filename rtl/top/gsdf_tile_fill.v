@@ -13,31 +13,22 @@ module gsdf_tile_fill (
     input  wire          tile_read,
     input  wire          tile_read_slot,
     input  wire [8:0]    tile_read_beat,
-    output wire [1023:0] tile_read_data,
+    output wire [511:0]  slot_read_data,
     output reg  [1:0]    slot_valid,
     output reg  [1:0]    fill_begun,
     output reg           fill_error
 );
 
-    // holding register for an accepted beat
-    reg         held_valid;
-    reg [255:0] held_data;
-    reg         held_last;
-    reg         held_dest;
-    wire        held_clk;
+    // held beat control
+    reg held_valid;
+    reg held_last;
+    reg held_dest;
 
-    gsdf_icg u_held_gate (
-        .clk         (core_clk),
-        .enable      (tile_tready),
-        .test_enable (scan_mode),
-        .clk_gated   (held_clk)
-    );
-
-    always @(posedge held_clk) begin
-        held_data <= tile_tdata;
-        held_last <= tile_tlast;
-        held_dest <= tile_tdest;
-    end
+    always @(posedge core_clk)
+        if (tile_tready) begin
+            held_last <= tile_tlast;
+            held_dest <= tile_tdest;
+        end
 
     // write of the held beat; a first beat waits while its slot is locked
     reg  [8:0] write_beat;
@@ -103,24 +94,75 @@ module gsdf_tile_fill (
             clear_seen <= error_clear;
         end
 
-    // tile SRAMs; T0, T1 form slot A and T2, T3 slot B
-    wire [1:0] write_select = {slot, write_beat[8]};
-    wire [1:0] read_select = {tile_read_slot, tile_read_beat[8]};
+    // per slot: write register, two tiles, read multiplexer and read register;
+    // T0, T1 form slot A and T2, T3 slot B, tile t = n[8]
+    reg [1:0] read_load;
+    reg       read_tile;
 
+    always @(posedge core_clk)
+        if (!rst_n)
+            read_load <= 2'b00;
+        else
+            read_load <= {tile_read & tile_read_slot, tile_read & ~tile_read_slot};
+
+    always @(posedge core_clk)
+        read_tile <= tile_read_beat[8];
+
+    genvar slot_index;
     genvar tile;
     generate
-        for (tile = 0; tile < 4; tile = tile + 1) begin : g_tile
-            wire tile_write = write & (write_select == tile);
-            wire tile_reading = tile_read & (read_select == tile);
+        for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1) begin : g_slot
+            // write register; a beat that may start a fill loads both slots,
+            // because only the beat names its slot. A register never loads
+            // while it holds a beat not yet written.
+            wire        write_load = tile_tready & (accept_first | (slot == slot_index));
+            wire        write_clk;
+            reg [255:0] write_data;
 
-            gsdf_sram_256x256 u_sram (
-                .clk          (core_clk),
-                .chip_enable  (tile_write | tile_reading),
-                .write_enable (tile_write),
-                .address      (tile_write ? write_beat[7:0] : tile_read_beat[7:0]),
-                .write_data   (held_data),
-                .read_data    (tile_read_data[256*tile +: 256])
+            gsdf_icg u_write_gate (
+                .clk         (core_clk),
+                .enable      (write_load),
+                .test_enable (scan_mode),
+                .clk_gated   (write_clk)
             );
+
+            always @(posedge write_clk)
+                write_data <= tile_tdata;
+
+            // tiles
+            wire [511:0] tile_data;
+            wire         slot_write = write & (slot == slot_index);
+            wire         slot_reading = tile_read & (tile_read_slot == slot_index);
+
+            for (tile = 0; tile < 2; tile = tile + 1) begin : g_tile
+                wire tile_write = slot_write & (write_beat[8] == tile);
+                wire tile_reading = slot_reading & (tile_read_beat[8] == tile);
+
+                gsdf_sram_256x256 u_sram (
+                    .clk          (core_clk),
+                    .chip_enable  (tile_write | tile_reading),
+                    .write_enable (tile_write),
+                    .address      (tile_write ? write_beat[7:0] : tile_read_beat[7:0]),
+                    .write_data   (write_data),
+                    .read_data    (tile_data[256*tile +: 256])
+                );
+            end
+
+            // read register, loaded in the cycle after the read
+            wire        read_clk;
+            reg [255:0] read_data;
+
+            gsdf_icg u_read_gate (
+                .clk         (core_clk),
+                .enable      (read_load[slot_index]),
+                .test_enable (scan_mode),
+                .clk_gated   (read_clk)
+            );
+
+            always @(posedge read_clk)
+                read_data <= read_tile ? tile_data[511:256] : tile_data[255:0];
+
+            assign slot_read_data[256*slot_index +: 256] = read_data;
         end
     endgenerate
 

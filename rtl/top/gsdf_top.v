@@ -252,7 +252,7 @@ module gsdf_top (
     wire          tile_read;
     wire          tile_read_slot;
     wire [8:0]    tile_read_beat;
-    wire [1023:0] tile_read_data;
+    wire [511:0]  slot_read_data;
 
     gsdf_tile_fill u_tile_fill (
         .core_clk       (core_clk),
@@ -269,7 +269,7 @@ module gsdf_top (
         .tile_read      (tile_read),
         .tile_read_slot (tile_read_slot),
         .tile_read_beat (tile_read_beat),
-        .tile_read_data (tile_read_data),
+        .slot_read_data (slot_read_data),
         .slot_valid     (slot_valid),
         .fill_begun     (fill_begun),
         .fill_error     (fill_error)
@@ -288,14 +288,13 @@ module gsdf_top (
     gsdf_win_bcast u_win_bcast (
         .core_clk       (core_clk),
         .rst_n          (rst_n),
-        .scan_mode      (scan_mode),
         .refill_request (refill_request),
         .refill_slot    (refill_slot),
         .origin_next    (origin),
         .inflight       (inflight),
         .slot_valid     (slot_valid),
         .fill_begun     (fill_begun),
-        .tile_read_data (tile_read_data),
+        .slot_read_data (slot_read_data),
         .refill_done    (refill_done),
         .refill_ok      (refill_ok),
         .slot_lock      (slot_lock),

@@ -1,14 +1,13 @@
 module gsdf_win_bcast (
     input  wire          core_clk,
     input  wire          rst_n,
-    input  wire          scan_mode,
     input  wire          refill_request,
     input  wire          refill_slot,
     input  wire [23:0]   origin_next,
     input  wire          inflight,
     input  wire [1:0]    slot_valid,
     input  wire [1:0]    fill_begun,
-    input  wire [1023:0] tile_read_data,
+    input  wire [511:0]  slot_read_data,
     output reg           refill_done,
     output reg           refill_ok,
     output reg  [1:0]    slot_lock,
@@ -86,63 +85,47 @@ module gsdf_win_bcast (
                 origin_active <= accept ? origin_next : origin_captured;
         end
 
-    // tile data in the cycle after the read
+    // beat number and slot in step with the slot read registers
     reg       read_data_valid;
     reg       read_data_slot;
     reg [8:0] read_data_beat;
+    reg       root_valid;
+    reg       root_slot;
+    reg [8:0] root_beat;
 
     always @(posedge core_clk)
-        if (!rst_n)
+        if (!rst_n) begin
             read_data_valid <= 1'b0;
-        else
+            root_valid <= 1'b0;
+        end else begin
             read_data_valid <= tile_read;
+            root_valid <= read_data_valid;
+        end
 
     always @(posedge core_clk) begin
         read_data_slot <= tile_read_slot;
         read_data_beat <= tile_read_beat;
+        root_slot <= read_data_slot;
+        root_beat <= read_data_beat;
     end
 
-    wire [1:0]   tile_select = {read_data_slot, read_data_beat[8]};
-    wire [255:0] tile_word = tile_read_data[256*tile_select +: 256];
+    // slot select into the stations
+    wire [255:0] tile_word = root_slot ? slot_read_data[511:256] : slot_read_data[255:0];
+    wire         root_zodd = root_beat[4];
+    wire [7:0]   root_addr = {root_beat[7:5], root_beat[3:1], root_beat[8], root_beat[0]};
 
     // bank word (px, py) lane m holds tile voxel u = 2m + px, v = py
-    wire [255:0] beat_data;
+    wire [255:0] root_data;
 
     genvar bank;
     genvar lane;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
             for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-                assign beat_data[64*bank+16*lane +: 16] = tile_word[16*(8*(bank/2)+2*lane+(bank%2)) +: 16];
+                assign root_data[64*bank+16*lane +: 16] = tile_word[16*(8*(bank/2)+2*lane+(bank%2)) +: 16];
             end
         end
     endgenerate
-
-    // root register near the tile channels
-    reg         root_valid;
-    reg         root_zodd;
-    reg [7:0]   root_addr;
-    reg [255:0] root_data;
-    wire        root_clk;
-
-    always @(posedge core_clk)
-        if (!rst_n)
-            root_valid <= 1'b0;
-        else
-            root_valid <= read_data_valid;
-
-    gsdf_icg u_root_gate (
-        .clk         (core_clk),
-        .enable      (read_data_valid),
-        .test_enable (scan_mode),
-        .clk_gated   (root_clk)
-    );
-
-    always @(posedge root_clk) begin
-        root_zodd <= read_data_beat[4];
-        root_addr <= {read_data_beat[7:5], read_data_beat[3:1], read_data_beat[8], read_data_beat[0]};
-        root_data <= beat_data;
-    end
 
     // stations, west for partitions 0-1, east for 2-3
     always @(posedge core_clk)
