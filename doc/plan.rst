@@ -402,10 +402,10 @@ the stations, the reduction tree and the control registers.
      - 174.96
      - 52% starting utilization and the top's 1.6:1, below
    * - ``gsdf_top``
-     - 454.2
-     - 283.1
-     - four partitions, three 12 um channels; partition height plus a
-       108.16 um band
+     - 456.408
+     - 285.12
+     - four partitions and three 12 um channels in the core; partition
+       height plus a 108 um band; 1.08 um core margins
 
 The partition's starting area is about 9,420 um2: 5,618 um2 of banks
 (8 x 16.72 x 42.0 um) and about 3,800 um2 of cells after the scan swap, with
@@ -418,8 +418,9 @@ north edge, 2.16 um of margin and 22 um of station rows. Setting the ratio to
 1.6 and the core, with a 0.54 um margin on each side, to 18,115 um2 gives
 w = 104.7 um and h = 176 um. The outline is rounded down to the site and M5
 pitch (0.432 um) in width and to eight rows (2.16 um) in height, which gives
-52.4% by the estimate and 52.5% measured after placement and repair (run P3),
-and a top of 1.60:1.
+52.4% by the estimate and 52.5% measured after placement and repair (run P3).
+The top's core is then 454.248 um wide and its die 456.408 x 285.12 um,
+1.60:1.
 
 Partition
    Pins on the north edge only, on M5 between the M5 power straps. The eight
@@ -432,8 +433,9 @@ Partition
 Top
    The pose and sphere-table SRAMs stand as a facing pair around dispatch near
    the west edge; the tile SRAMs stand as two facing pairs (T0 and T1, T2 and
-   T3) around channels of about 20 um that hold each slot's write registers and
-   read multiplexers. Every SRAM is flush with the north edge, and its data
+   T3) around channels of about 20 um. Each channel holds its slot's write
+   register and its registered 2:1 read multiplexer, so one 256-bit bus
+   leaves each channel toward the window root. Every SRAM is flush with the north edge, and its data
    stays in its channel. The operand root sits beside the pose and sphere-table
    pair; the west and east stations of the operand, window and result buses sit
    in the band above partitions 0 and 1 and 2 and 3. ``traj_in`` pins are on the

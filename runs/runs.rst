@@ -4,8 +4,9 @@ Runs
 Every flow run that decided something, in order. Slack is setup at the SS
 corner with placement parasitics, ideal clocks, 5% OCV (10% on the SRAMs)
 and 28 ps uncertainty, in the functional mode; hold is at SS and FF before
-any hold repair. No run has reached the clock tree or routing, so overflow
-and DRC counts are not yet measured.
+any hold repair. No run has reached the clock tree or detailed routing;
+overflow comes from trial global routes of the placed top, and no DRC count
+exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,16 @@ and DRC counts are not yet measured.
      - not run
      - 28,987
      - 52.5% util.
+   * - P4
+     - partition as P3, Vt recovery after placement
+     - placement, after repair and recovery
+     - +45.2
+     - 0
+     - -8.4
+     - not run
+     - not run
+     - 28,987
+     - 52.4% util., 33.9% SLVT
    * - T1
      - top, 430 x 270 um, abstract of P2
      - placement, after repair
@@ -80,6 +91,16 @@ and DRC counts are not yet measured.
      - not run
      - 21,872
      - 21.1% SLVT
+   * - T4
+     - top as T3, tiles in their channels
+     - placement, after repair; trial global route
+     - +23.2
+     - 0
+     - not read
+     - 3,444 (trial, 5 iterations)
+     - not run
+     - 23,221
+     - 17.6% SLVT
 
 P1: the shared multiplier operand select
 ----------------------------------------
@@ -119,6 +140,23 @@ The placement check reported::
 Not checked in these runs: hold after repair (no clock tree yet), routing,
 and every sign-off check beyond ``--early``.
 
+P4: the SLVT share
+------------------
+
+P3 placed with 36.1% of its logic cells in SLVT, against the limit of 35% per
+level; repair reaches for SLVT first on the multiplier paths. A run without
+SLVT placed with only +0.8 ps, too little for the clock tree and routing. P4
+adds ``repair_timing -recover_power 100 -setup_margin 60`` after the setup
+repair, which swaps cells to slower flavours where a path keeps its margin.
+It took 17 minutes on the P3 database and moved mostly LVT cells to RVT::
+
+   P3  vt: L 5762 R 12795 SL 10463 total 29020 SLVT 36.1%
+   P4  vt: L 2194 R 16976 SL 9850  total 29020 SLVT 33.9%
+   P4  check: gsdf_part_func.sdc setup 45.2 ps, hold -8.4 ps, setup TNS 0.0 ps
+
+The placement check now counts the flavours; it failed on the P3 database and
+passes on P4.
+
 T1: the first top placement and its trial global route
 -------------------------------------------------------
 
@@ -137,8 +175,8 @@ One write register fed all four tile SRAMs and one 4:1 multiplexer read them,
 so 256-bit buses crossed both SRAM columns on M6, the only free horizontal
 layer there. The tile RTL now has a write register and a registered 2:1 read
 multiplexer in each slot's channel, so one 256-bit bus leaves each channel;
-the port timing is unchanged and the top bench passes. Its global route has
-not been repeated in this record.
+the port timing is unchanged and the top bench passes. Run T4 repeats the
+trial global route on that RTL.
 
 T2 and T3: the top on the 52% outline
 -------------------------------------
@@ -155,3 +193,22 @@ the P3 placement. The worst paths are now ``rst_n`` into the band::
 The reset enters at the centre of the north edge with a 375 ps budget and
 reaches registers up to 230 um away. Clocks are ideal and hold is not
 repaired, so neither figure is a sign-off figure.
+
+T4: tiles in their channels
+---------------------------
+
+T4 is T3 with the per-slot tile channels: 516 more flip-flops and about
+1,050 more cells of multiplexing, worst setup slack +23.2 ps, again on
+``rst_n``. The trial global route (``make top-congestion``, five congestion
+iterations) still overflows, but by 3,444 units instead of about 15,000::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1150473        337003           29.29%             3 /  0 / 1901
+   M6              943249        374666           39.72%             3 /  0 / 1311
+   Total          6986871       1529995           21.90%            11 /  6 / 3444
+
+The overflow is horizontal, on M4 and M6 in the band; the congestion map is
+``runs/gsdf_top_congestion.png`` (the partitions show as full because the top
+may not use M1 to M6 over them). Not yet done: reading the overflow by net
+group (the pass-through and the operand broadcast cross the tile row too),
+and the bus plan's crossing count per SRAM column.

@@ -36,7 +36,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # margin and 22 um for the stations). Width w and height h then satisfy
 # 4w + 36 = 1.6 (h + 108.16) and (w - 1.08)(h - 1.08) = 9,420 / 0.52, so w = 104.7 um and
 # h = 176 um. Rounded to the site and M5 pitch (0.432 um) and to eight rows (2.16 um), the
-# outline is 104.544 x 174.96 um, which gives 52.4% and a top of 454.2 x 283.1 um (1.60:1).
+# outline is 104.544 x 174.96 um, which gives 52.4% and, with 1.08 um margins at the top,
+# a die of 456.408 x 285.12 um (1.60:1).
 export PART_WIDTH ?= 104.544
 export PART_HEIGHT ?= 174.96
 # rails stay two rows clear of the die's edges

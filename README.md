@@ -14,22 +14,22 @@ evaluate two spheres per cycle between them.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | placed worst setup slack +94.9 ps (partition), +6.3 ps (top), TNS 0 | P3, T3 |
+| Core clock | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | placed worst setup slack +45.2 ps (partition), +23.2 ps (top), TNS 0 | P4, T4 |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
 | Last sphere-table read to result | at most 34 cycles | 29 | bench, all runs, RTL |
 | Pass-through | exactly 2 cycles | 2 | bench, all runs, RTL |
-| Partition cells | about 28,000 (ceiling 56,000) | 28,987 at W_ROT = 10 | synthesis of P3 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 18,695 at synthesis, 21,872 placed | T3 |
-| Partition starting utilization | 52% | 52.5% after placement and repair | P3 |
-| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | T3 |
-| Channels between partitions | at most 12 um | 12.0 um | T3 |
-| SLVT share | at most 35% per level | partition 36.1% (missed), top 21.1% | P3, T3 |
+| Partition cells | about 28,000 (ceiling 56,000) | 28,987 at W_ROT = 10 | synthesis of P3 and P4 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,708 at synthesis, 23,221 placed | T4 |
+| Partition starting utilization | 52% | 52.4% after placement and repair | P4 |
+| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | T4 |
+| Channels between partitions | at most 12 um | 12.0 um | T4 |
+| SLVT share | at most 35% per level | partition 33.9%, top 17.6% | P4, T4 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
 
 
-The layout figures come from commit d3aad94 (runs P3 and T3 of the run
+The layout figures come from commit 62a6446 (runs P4 and T4 of the run
 record in `runs/runs.rst`); the bench, coverage and mutant figures were
 measured by `make ci` on the commit that carries this page. The design is not
 signed off: no level has been routed or run through the whole sign-off yet.
@@ -47,10 +47,9 @@ Closed:
 - W_ROT set to 10, the width nearest the 28,000-cell estimate.
 
 Open (the pending list is `signoff/pending`):
-- The partition's SLVT share is 36.1% against 35%.
-- The first trial global route of the top overflowed over the tile SRAMs
-  (design-review finding DR-8). The tile RTL now keeps each slot's data in
-  its channel, but the global route of that RTL has not been repeated.
+- A trial global route of the top still overflows by 3,444 units in the band
+  (design-review finding DR-8), down from about 15,000 before the tile data
+  was kept in each slot's channel.
 - No clock tree, routing, GDS or full sign-off run exists yet at either
   level, so hold, skew, port-register spread, IR drop, DRC and LVS are not
   measured, and no netlist has been simulated. The latency figures above
