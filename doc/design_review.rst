@@ -87,7 +87,9 @@ means that the run or report does not exist yet or has not passed.
      - SRAM data and ``tile_tdata`` stay in the channels; the operand root
        sits beside the pose and sphere-table pair
      - bus plan crossing count; global-route congestion map of the band
-     - open: the first global route overflowed over T1 and T2 (run T1)
+     - open: a trial global route overflows by 3,444 units in the band
+       (run T4), down from about 15,000 (run T1) after the tile data was kept
+       in each slot's channel
    * - DR-9
      - a result buffer per group in flight brings the top to 14,000 to
        16,000 cells against 13,000
