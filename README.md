@@ -102,3 +102,25 @@ On a clean checkout it took 33 minutes, 27 of them the partition flow. Other tar
 | `make top-synth`, `top-floorplan`, `top-place` | top flow stages, in `build/gsdf_top` |
 | `make top-abstract` | partition abstract (LEF, Liberty per corner) for the top |
 | `make top-congestion` | trial global route of the placed top and its congestion map |
+
+## Known weaknesses of the benches
+
+- Mutants that no legal stimulus reaches stay as survivors and count against
+  the bars: the partition's carried tag register (sampled exactly two cycles
+  after loading, so an inverted hold path cancels), the pose clock-gate enable
+  held at 1 (the pose register copies a value that only changes on a group's
+  first operand), SRAM chip enables held at 1 or set in reset (extra reads
+  whose data nothing uses), and the sphere-table enable inverted (the address
+  is stable in the cycle before each read). These were argued from the RTL,
+  and the first two and the sphere-table case were shown with small SBY
+  proofs outside the repository; none is a proof that the sign-off command
+  reads.
+- Counter saturation at 2^32 and a clearing write that meets an increment in
+  the same cycle are not tested.
+- For ENABLE cleared in mid-stream, the top bench accepts any prefix of the
+  results and checks only that no group issues after the write's cycle plus
+  2. Groups around a mid-sweep refill are checked against their contents and
+  a lower bound of their schedule, not cycle-exactly.
+- Scan inputs are held at 0 in both benches, and W_ROT is tested only at its
+  value of 10 at the pins (the model covers 10 to 14).
+- No netlist has been simulated; every bench figure comes from RTL.
