@@ -10,6 +10,7 @@
 # Buffers are only added, never removed, so the clock-tree step's estimates lead.
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] insertion.tcl]
+source [file join [file dirname [info script]] equalize.tcl]
 
 namespace eval balance {
   # a BUFx4 stage at the slow corner: 38 ps on T5's routed drops (three gave 116 ps)
@@ -34,27 +35,11 @@ namespace eval balance {
     return [expr {max(0, int(floor($late / $stage_ps + 0.3)))}]
   }
 
-  # a chain of buffers between a net and all its loads, at (x, y); new nets
-  # never share an instance's name
+  # a chain of buffers between a net and all its loads, at (x, y)
   proc chain {net count name x y} {
     variable master
-    set block [ord::get_db_block]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    set input $net
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_$stage"]
-      set output [odb::dbNet_create $block "${name}_${stage}_net"]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set input $output
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input
-    }
+    ::buffer_chain $net $loads [lrepeat $count $master] $name $x $y
   }
 
   proc step {round {apply 1}} {
@@ -89,6 +74,31 @@ namespace eval balance {
       incr added $n
     }
     return $added
+  }
+
+  # the registers' branches levelled again on the route's parasitics, before
+  # the drops. The clock-tree step levels them on an estimate that puts clock
+  # wires on M5; on run T6's global route the registers then spread over
+  # 447-545 ps against 428-463 ps by that estimate (a few tree nets routed
+  # two to four times their span), and on run T8 the gated pose-capture
+  # branch came 100 ps after the others, which the hold repair answered
+  # with 2,863 buffers
+  proc registers {} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      global_route -start_incremental
+      set added 0
+      foreach clock {core_clk ctrl_clk} { incr added [::equalize $clock grt$pass {}] }
+      if {$added} { detailed_placement }
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      if {!$added} break
+    }
+    foreach clock {core_clk ctrl_clk} {
+      lassign [::register_arrivals $clock] times latest
+      set values [dict values $times]
+      puts [format "balance: %s registers at %.1f-%.1f ps, mean %.1f ps, latest gate's %.1f ps" $clock \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_clock_arrival $clock slow] $latest]
+    }
   }
 
   # rounds of measure, add, legalize and route the new nets

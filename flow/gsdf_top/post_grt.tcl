@@ -1,11 +1,13 @@
-# After the global route: supply connections, the clocks balanced on the
-# route's parasitics (balance.tcl), then the repair that the flow's own
+# After the global route: supply connections, the registers' clock branches,
+# the partitions' drops and ctrl_clk balanced on the route's parasitics
+# (balance.tcl), then the repair that the flow's own
 # global-route step would have made before them (SKIP_INCREMENTAL_REPAIR = 1),
 # so that it sees the clocks as they will be routed
 global_connect
 source [file join [file dirname [info script]] balance.tcl]
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
+balance::registers
 balance::run
 
 set_dont_use $::env(DONT_USE_CELLS)
