@@ -17,7 +17,8 @@ bus-plan: bus-plan-check
 	  BUS_REPORT=$(TOP_REPO)/runs/bus_plan.txt $(BUS_RUN) > $(BUS_WORK)/bus_plan.log 2>&1
 	tail -1 $(BUS_WORK)/bus_plan.log
 
-# the generator must fail on a missing database, an unmatched bus and a wrong latency
+# the generator must fail on a missing database, an unmatched bus, a wrong latency
+# and a database with the wires of four bus nets removed
 bus-plan-check:
 	mkdir -p $(BUS_WORK)
 	rm -f $(BUS_WORK)/check.txt
@@ -31,4 +32,9 @@ bus-plan-check:
 	! BUS_ODB=$(BUS_ODB) BUS_BUSES=$(BUS_CASES)/wrong_latency.tcl \
 	  BUS_REPORT=$(BUS_WORK)/check.txt $(BUS_RUN) > $(BUS_WORK)/check_latency.log 2>&1
 	grep "bus operand: 1096 of 1096 sinks are 3 cycles from their sources, the specification gives 4" $(BUS_WORK)/check_latency.log
+	BUS_EDIT_IN=$(BUS_ODB) BUS_EDIT_OUT=$(BUS_WORK)/unrouted_nets.odb \
+	  $(TOP_OPENROAD) -exit -no_init -threads 1 $(BUS_CASES)/unrouted_nets.tcl > $(BUS_WORK)/check_unrouted_edit.log 2>&1
+	! BUS_ODB=$(BUS_WORK)/unrouted_nets.odb BUS_BUSES=$(TOP_REPO)/flow/measure/bus_plan_buses.tcl \
+	  BUS_REPORT=$(BUS_WORK)/check.txt $(BUS_RUN) > $(BUS_WORK)/check_unrouted.log 2>&1
+	grep "bus plan: 4 nets with loads have no parasitics" $(BUS_WORK)/check_unrouted.log
 	test ! -e $(BUS_WORK)/check.txt

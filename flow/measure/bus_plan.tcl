@@ -6,6 +6,7 @@ if {![file isfile $odb]} {
   exit 1
 }
 
+source [file join [file dirname [info script]] annotation.tcl]
 define_corners slow fast
 foreach lib $::env(BUS_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(BUS_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -240,7 +241,26 @@ if {$routed} {
   }
   set margin 0
   set overflows {}
+
+  # the extractor does not annotate the timer: its parasitics reach it
+  # through a SPEF, read for each corner, as in the flow's final report
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(BUS_RCX_RULES)
+  set spef [file join $::env(BUS_WORK) bus_plan.spef]
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+  # every net with a load must have parasitics at both corners; the
+  # annotation report covers the command scene only
+  foreach corner {slow fast} {
+    sta::set_cmd_scene [sta::find_scene $corner]
+    set bare [lsort -dictionary [unannotated_drivers]]
+    if {[llength $bare]} {
+      puts stderr "bus plan: [llength $bare] nets with loads have no parasitics or only part of them at the $corner corner, first driver [lindex $bare 0]"
+      exit 1
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene slow]
   set ::clock_tree_built 1
   read_sdc $::env(BUS_SDC)
   set_propagated_clock [all_clocks]
