@@ -539,3 +539,51 @@ written, and T9 has no global-route database. The hold buffers, not the stations
 the top cannot route: the next run has to bring the clock-gated capture
 registers at the input ports (pose, tile stream, the sphere-table SRAM's
 write data) to the port budgets' reference, rather than delay their data.
+
+T10: the registers levelled again on the global route
+-----------------------------------------------------
+
+T10 starts from T8's clock-tree database (RTL 1de473f; the clock-tree step
+of the present flow writes it byte for byte) and runs the global-route step
+of commit b15138d on 8 threads. Why T8's clock-tree report and the probe
+disagreed: the clock-tree step estimates clock wires on M5 (19 ohm/um,
+``flow/common/pre_cts.tcl``), and the probe, in a session of its own, on the
+platform's 51 ohm/um. On T6's global route the registers spread over 447 to
+545 ps at SS against 428 to 463 ps by the M5 estimate and 459 to 506 ps by
+the platform's; a few tree nets there are routed two to four times their
+span. The step now levels the registers' branches on the global route's
+parasitics before it balances the partitions' drops
+(``flow/gsdf_top/equalize.tcl``, ``balance.tcl``).
+
+- Levelling: 39 buffers in 39 chains; the registers of ``core_clk`` then
+  lie at 536.7 to 568.7 ps (mean 552.7 ps), the latest clock gate's at
+  567.4 ps (the pose capture gate); ``ctrl_clk``'s at 477.8 to 507.3 ps.
+  The balance brought the partition pins to 323.8 to 354.2 ps for 348.1 ps
+  and ``ctrl_clk``'s mean to 2.5 ps of ``core_clk``'s.
+- Repair: ``repair_design`` added 1,415 buffers on 1,066 nets; the setup
+  repair went from -113.6 to -42.0 ps (2 endpoints, ``u_res_out/credit_ok``
+  worst); the hold repair found 836 endpoints failing (T8: 1,188), worst
+  -55.3 ps into the sphere-table SRAM's write data, and inserted 1,498
+  buffers (T8: 2,863).
+- The whole-design route after the repair had no overflow after 13 extra
+  iterations (8 min). On its parasitics setup read -69.8 ps and hold
+  -17.2 ps: that route is not the one the repair timed. The core's mean
+  arrival came to 532.5 ps, the partition pins to 318.0 to 339.5 ps for
+  328.0 ps. The step took 46 min.
+- Detailed route: 0 violations after 74 min on 12 threads (peak 19.2 GB);
+  the final stage took 4 min; the final report reads setup -71.0 ps at SS
+  (TNS -2,156 ps).
+- Whole sign-off (``make signoff-top``, 16 min): SIGNOFF OPEN, 26 checks
+  pass (drc, lvs, ir 1.80%, equiv, rtl, crossings, structure, power,
+  gatesim, parasitics, routing among them); open: slack (setup -48.3 ps at
+  SS on 60 endpoints, worst ``tile_tdata[36]`` into
+  ``u_tile_fill/g_slot[1].write_data[36]`` behind a hold buffer of the
+  clock-tree step and a BUFx2 driving 41.9 fF; output setup -67.3 ps on
+  ``scan_out[1]``; hold -17.2 ps at FF on 7 endpoints, the tile SRAMs'
+  address; hold -0.3 ps at SS on ``traj_in[1]``), electrical (149 pins over
+  the 320 ps slew limit at SS, 615 ps worst) and clocks (one clock pin at
+  73.3 ps at TT against 60 ps). The port registers lie within 25.4 ps of
+  their mean. These are the misses of a route that no repair has timed.
+- A trial of ``make eco`` on T10's routed database took setup from -68.7 to
+  -61.4 ps in its first repair and left the 146 nets that fail the slew
+  check alone; it was stopped for T11.
