@@ -11,17 +11,23 @@ balance::registers
 balance::run
 
 set_dont_use $::env(DONT_USE_CELLS)
-# an estimate from the route leaves the nets edited above marked stale, and
-# repair then refuses to start (EST-0104); one from placement clears them
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# a repair on the route's parasitics, then the cells it moved or added
+# legalized and their nets routed incrementally. An estimate from the route
+# leaves the nets edited before marked stale, and repair then refuses to
+# start (EST-0104); one from placement clears them.
+proc repair_on_route {repair} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  $repair
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # slews repaired to 80% of the limit here: on run T5, 119 pins on long band
 # wires ended over it once routed
 set ::env(SLEW_MARGIN) 20
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+repair_on_route repair_design_helper
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper
@@ -36,5 +42,17 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 balance::step repaired 0
+report_worst_slack -max
+report_worst_slack -min
+
+# a last repair on the whole-design route, which is not the one the first
+# repair timed: on run T10 it left setup at -69.8 ps at SS and, once routed
+# in detail, 149 pins over the slew limit
+repair_on_route repair_design_helper
+repair_on_route repair_timing_helper
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+balance::step final_repair 0
 report_worst_slack -max
 report_worst_slack -min
