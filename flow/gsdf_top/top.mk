@@ -38,7 +38,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
   TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
   $(if $(TOP_RTL_FILES),TOP_RTL_FILES='$(TOP_RTL_FILES)')
 
-.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-cts top-route top-final top-eco top-report top-images top-early top-clean top-congestion
+.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-cts top-route top-final top-report top-images top-early top-clean top-congestion
 
 # stand-in views from the partition's ports
 top-standin: $(TOP_STANDIN_DIR)/gsdf_part.lef
@@ -92,25 +92,6 @@ top-final: top-route
 	ln -sf $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	ln -sf $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	ln -sf $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
-
-# the ECO stage (flow/eco) on the routed top, then the final stage on its
-# database in the flow variant eco: the route's results are copied with their
-# dates and the ECO's database takes the place of 5_route.odb, so that only the
-# final stage runs. The final views are then the ECO's.
-TOP_ECO_OUT ?= build/eco/gsdf_top
-TOP_ECO_THREADS ?= 8
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/eco
-top-eco:
-	test -f $(TOP_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory -C $(TOP_REPO) eco ECO_DESIGN=gsdf_top ECO_ODB=$(TOP_RESULTS)/5_route.odb \
-	  ECO_SDC=constraints/gsdf_top_func.sdc ECO_OUT=$(TOP_ECO_OUT) ECO_THREADS=$(TOP_ECO_THREADS)
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/gsdf_top/eco $(TOP_BUILD)/reports/asap7/gsdf_top/eco
-	mkdir -p $(TOP_ECO_RESULTS)
-	cd $(TOP_RESULTS) && cp -p $$(ls | grep -v '^6_') $(TOP_ECO_RESULTS)/
-	cp $(TOP_REPO)/$(TOP_ECO_OUT)/eco.odb $(TOP_ECO_RESULTS)/5_route.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco finish
-	ln -sf $(TOP_ECO_RESULTS)/5_route.odb $(TOP_BUILD)/eco.odb
-	for f in odb gds v spef; do ln -sf $(TOP_ECO_RESULTS)/6_final.$$f $(TOP_BUILD)/final.$$f; done
 
 # timing excerpt of a stage in runs/, e.g. make top-report TOP_STAGE=5_route
 TOP_STAGE ?= 3_place
