@@ -587,3 +587,21 @@ parasitics before it balances the partitions' drops
 - A trial of ``make eco`` on T10's routed database took setup from -68.7 to
   -61.4 ps in its first repair and left the 146 nets that fail the slew
   check alone; it was stopped for T11.
+
+T11: a last repair on the whole-design route
+--------------------------------------------
+
+T11 takes T10's global-route database (its whole-design route after the
+hold repair) and runs the last repair that the global-route step has since
+commit c2eac69 (``repair_on_route`` in ``flow/gsdf_top/post_grt.tcl``): in a
+session of its own, on 8 threads, which first routes the design again to
+have the route in the session (setup -75.2 ps, hold -18.2 ps on its
+parasitics, against -69.8 and -17.2 ps in T10's own session). The flow does
+the same in the step's session. ``repair_design`` found 304 slew violations
+and added 411 buffers on 303 nets; the setup repair went from -40.0 to
++0.1 ps (12 buffers removed, 24 cells resized, 22 of them to another
+threshold voltage); the hold repair found 119 endpoints and added 149
+buffers. After their incremental route the global route's parasitics give
+setup +0.03 ps and hold +10.0 ps; the partition pins lie at 302.0 to
+343.1 ps for 316.0 ps and ``ctrl_clk``'s mean 21.0 ps after ``core_clk``'s.
+The session took 17 min.

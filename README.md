@@ -15,30 +15,29 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +23.7 ps, hold +6.0 ps (FF), SIGNOFF PASS | P5 |
-| Core clock, top | as above | setup -41.4 ps (SS, 18 endpoints), hold +0.2 ps (FF); SIGNOFF OPEN | T6 |
-| Core clock, flat across the levels | as above | setup -229.1 ps (SS), hold +0.2 ps (FF, func), -2.6 ps (FF, shift); fails | T6, `make measure-flat` |
+| Core clock, top | as above | setup -48.3 ps (SS, 60 endpoints), `scan_out[1]` -67.3 ps, hold -17.2 ps (FF, 7 endpoints); SIGNOFF OPEN | T10 |
+| Core clock, flat across the levels | as above | setup -77.5 ps (SS, `scan_out[1]` in `func`), hold -17.2 ps (FF); fails | T10, `make measure-flat` |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T6 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T6 gatesim |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T10 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T10 gatesim |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,184 final | P5 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,698 at synthesis; 30,265 final with the trees, repeaters and hold buffers | T6 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,794 at synthesis; 33,769 final with the trees, repeaters and hold buffers | T10 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P5, `make measure-utilization` |
-| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | P5, T6 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | T6, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 14.3% | P5, T6, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.34%, top 1.80% (2.52% before the M8 and M9 mesh was doubled) | P5, T6 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 26.7 ps, top 41.8 ps | P5, T6 |
+| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | P5, T10 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | T10, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 13.3% | P5, T10, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.34%, top 1.80% | P5, T10 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 26.7 ps, top 25.4 ps | P5, T10 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
 
 The partition's layout figures come from commit 73e4145 (run P5 of the run
 record in `runs/runs.rst`, sign-off excerpt `runs/signoff_gsdf_part.txt`); the
-top's from run T6, made with the top flow of commit 0e3e555 (sign-off excerpt
-`runs/signoff_gsdf_top.txt`, figures in `runs/signoff.csv`, own measures in
-`runs/measures/`). T6 was built from the RTL before the change of 1de473f
-(reset and configuration stations); no run of the present top RTL has been
-routed or signed off yet, so the top's rows describe the previous RTL. The bench, coverage and mutant figures were measured by
+top's from run T10, the present RTL (1de473f) through the top flow of commit
+b15138d (sign-off excerpt `runs/signoff_gsdf_top.txt`, figures in
+`runs/signoff.csv`, own measures in `runs/measures/`, bus plan in
+`runs/bus_plan.txt`). The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -73,69 +72,52 @@ Closed:
 - The partition's abstract: LEF and one Liberty view a corner, each written
   in a session of its own from an SDC without a driving cell; since cadac1d
   timed at 100 ps of input slew, which its inputs carry as their limit.
-- The top from RTL to GDS (run T6): global route with no overflow (DR-7,
-  DR-8), detailed route with no violation, fill, GDS with the partition's
-  merged, and a whole `signoff` run in `func` and `shift` at SS, TT and FF
-  whose verdict is SIGNOFF OPEN: 26 checks pass (drc, lvs, ir, equiv, rtl,
-  crossings, power, gatesim on the final netlist among them) and slack,
-  clocks and electrical stay open, each a row of `signoff/pending`. The
-  partitions' clock drops and `ctrl_clk` are balanced on the global route's
-  parasitics; the port registers lie within 41.8 ps of their mean against
-  46.9 ps, which closes DR-10 at both levels.
+- The top of the present RTL from RTL to GDS (run T10): clock trees with the
+  registers' branches levelled on the global route's parasitics, global
+  route with no overflow (DR-7, DR-8; congestion map `runs/gsdf_top_congestion.png`),
+  detailed route with no violation, fill, GDS with the partition's merged,
+  and a whole `signoff` run in `func` and `shift` at SS, TT and FF whose
+  verdict is SIGNOFF OPEN: 26 checks pass (drc, lvs, ir, equiv, rtl,
+  crossings, structure, power, gatesim on the final netlist among them) and
+  slack, clocks and electrical stay open, each a row of `signoff/pending`.
+  The port registers lie within 25.4 ps of their mean against 46.9 ps
+  (DR-10 at both levels).
 - Scan flush: the final netlists of both levels shift every chain unchanged
-  (partition 1,300 and 1,301 flops; top twelve chains, 16,183 flops, with the
-  final partition netlist in each partition); a cut chain fails
-  (`runs/scan_flush.txt`).
+  (`runs/scan_flush.txt`); a cut chain fails.
 - The project's own measures, each seen to fail on a bad input
-  (`runs/measures/selftest.txt`), have results on the final databases in
+  (`runs/measures/selftest.txt`), have results on T10's final databases in
   `runs/measures/`: flat timing of both levels in both modes at SS and FF,
   clock arrival across the levels, utilization, channels and SLVT share.
-- The bus plan draft (`doc/bus_plan.rst`) on the routed top of run T6, with
-  extracted parasitics and propagated clocks: every bus's stage count
-  matches the specification's latency, and no SRAM column carries more wires
-  than it has free tracks (DR-8).
+- The bus plan draft (`doc/bus_plan.rst`, `runs/bus_plan.txt`): every bus's
+  stage count matches the specification's latency, and no SRAM column
+  carries more wires than it has free tracks (DR-8). Its generator now times
+  the stages on the extraction and fails on nets without parasitics; before,
+  it had timed every stage without wire delay.
 - The top's final netlist, simulated by the sign-off's gatesim check with the
   top bench, gives the pass-through at 2 cycles in all 44 runs and every
   result at 29 cycles (`make gatesim-figures`, `runs/gatesim_top.txt`).
 
 Open (the pending list is `signoff/pending`, a row for each open check):
-- The top of the present RTL: run T8 (RTL 1de473f) reached the hold repair
-  of the global-route step with setup at -4.1 ps on one endpoint, against
-  T7's -82.6 ps on 450, so the stations removed `rst_n` and the
-  configuration paths from the failing set; its hold repair then needed
-  2,863 buffers (T6: 852), and the incremental route after them did not
-  end and was stopped. The pose capture registers sit behind their clock
-  gate 123 ps after the register that the port budgets count from. Run T9
-  routes the whole design again after the repair (`flow/gsdf_top/post_grt.tcl`);
-  see `runs/runs.rst` for how far it came. Neither has a sign-off run.
-- Top setup (T6): -41.4 ps at SS on 18 endpoints, all into `u_part3` and
-  `u_csr`: the window origin and margin registers and `rst_n` reach the far
-  partition over long band wires. Hold is met. The stations of 1de473f
-  answer these paths; T8's global route confirms it, no sign-off does yet.
-- Top slew: 78 pins over the 320 ps limit at SS on long band wires, and two
-  clock pins at 64.2 ps at TT against 60 ps behind the balance chain that
-  also clocks two tile SRAMs.
-- Flat timing fails where the hierarchical sign-off comes near: -229.1 ps at SS
-  from `u_op_bcast/east_valid` to the pose clock gate inside `u_part3`. The
-  partition's Liberty view has scalar setup constraints and no slew limit on
-  its inputs, and 210 partition input pins see more than 320 ps of slew at
-  SS from the top's long wires (965 ps at worst), which the view does not
-  price. The same runs break the partition budgets: `rst_n` arrives 470 to
-  508 ps after the partitions' mean clock against 300 ps (the top's 375 ps
-  input budget plus the band wire), the scan pins exceed theirs in `func`,
-  and some result outputs change up to 28.5 ps before the mean clock against
-  a minimum of 0. In `shift` at FF, hold misses by 2.6 ps flat. Since
-  cadac1d the abstract is timed at 100 ps of input slew and limits its
-  inputs to it; T6 used the old view. A trial top with it (T7, to global
-  route only) buffered 1,050 nets for slew and ends its global-route repair
-  at -82.6 ps, `rst_n` into `u_part3` worst.
-- The ECO stage (`make eco`, `doc/eco.rst`) repairs a routed database and
-  routes again only the nets whose connections change; nets it changes are
-  timed on estimates, and nets that already fail the slew check are left
-  alone. On T6 it took setup from -42.3 to -27.6 ps at SS with the slew
-  misses unchanged (78), 0 router violations and its verdict PASS
-  (`runs/eco_t6.txt`); its result has not been through fill, GDS and
-  sign-off, and it is not part of `make results`.
+- Top timing (T10): setup -48.3 ps at SS on 60 endpoints, worst
+  `tile_tdata[36]` into the tile buffer's write registers behind a hold
+  buffer placed at the clock-tree stage; `scan_out[1]` -67.3 ps in `func`;
+  hold -17.2 ps at FF on 7 endpoints, the tile SRAMs' address pins. These
+  are misses of the whole-design route after the hold repair, which no
+  repair had timed. Since c2eac69 the global-route step repairs once more on
+  that route; run T11 applies it to T10's route (setup +0.03 ps and hold
+  +10.0 ps on the global route's parasitics), see `runs/runs.rst` for how far
+  it came.
+- Top slew (T10): 149 pins over the 320 ps limit at SS, 615 ps worst, and
+  one clock pin at 73.3 ps at TT against 60 ps.
+- Flat timing (T10, `runs/measures/`): setup -77.5 ps at SS on `scan_out[1]`
+  in `func`; hold -17.2 ps at FF. The paths across the partition boundary
+  that failed on T6 (-229.1 ps into `u_part3`) now have +10.4 ps at least.
+  The one set of partition budgets still breaks on the scan pins in `func`
+  (up to 712.3 ps against 300 ps) and on result outputs' minimum (down to
+  -36.1 ps against 0); `rst_n` meets its budget since the stations.
+- The ECO stage (`make eco`, `doc/eco.rst`) is not part of `make results`;
+  on T6 it improved setup and its result was never taken to GDS and
+  sign-off. A trial on T10 was stopped for T11.
 
 ## Layout of the repository
 
@@ -175,8 +157,10 @@ bench, coverage and mutants, takes the partition through placement with the
 placement checks, runs the scan flush on the placed partition netlist and
 on a copy with a cut chain (which must fail), builds the partition abstract
 and synthesises the top, and runs `signoff --early` on the placed partition
-and the synthesised top. On a clean checkout of 1763edd it passed 11 of 11
-steps in 28 minutes, 23 of them the partition flow. Other targets:
+and the synthesised top. On a clean checkout of d43e29c it passed 11 of 11
+steps in 33 minutes, 24 of them the partition flow (run at low priority
+beside a detailed route); the later commits change documents, run records
+and the own measures' results. Other targets:
 
 | Target | Does |
 |---|---|
