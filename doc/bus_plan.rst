@@ -10,26 +10,36 @@ those of the Graftonite-SDF specification (sections Top level and Floorplan)
 and the Graftonite-SDF interface (section Partition ports).
 
 Every figure below comes from one run of ``make bus-plan``
-(``flow/measure/bus_plan.tcl``) on run T6, whose output is
-``runs/bus_plan.txt``, unless its paragraph names another source. The run
-read the routed and final top of run T6 (Runs, section T6: the clocks
-balanced on the global route), ``build/gsdf_top/final.odb``, written at
-20:21 UTC. That top was placed as T5, routed with 0 violations, and carries
-T6's clock tree. So:
+(``flow/measure/bus_plan.tcl``, as of commit a9e11b4) on run T10, whose
+output is ``runs/bus_plan.txt``, unless its paragraph names another source.
+The run read the routed and final top of run T10 (Runs, section T10: the
+registers levelled again on the global route), ``build/gsdf_top/final.odb``,
+written at 06:41 UTC. That top has the RTL of commit 1de473f, with the reset
+and configuration stations ``u_cfg_station_west`` and
+``u_cfg_station_east``. It was synthesized, placed and given its clock tree
+in run T8 (Runs, section T8); T10 levelled the registers' clock branches on
+the global route, repaired the design and routed it with 0 violations. So:
 
 * wire lengths by layer and the wires across each column come from the
   detailed routes of the database;
 * the generator extracts parasitics from those routes in its own session,
-  with the platform's RC rules (one set of rules for both corners);
+  with the platform's RC rules (one set of rules for both corners), and
+  gives them to the timer at both corners;
 * clocks are propagated through the built tree;
 * setup is read at the SS corner and hold at the FF corner, with the
   functional constraints of the top and the partition's Liberty views.
 
-None of the slacks is a sign-off figure. The last whole sign-off run of T6
-finds setup -41.4 ps at SS on 18 endpoints, into ``u_part3`` and ``u_csr``,
-and hold met at FF with +0.2 ps (Runs, section T6 with the doubled mesh: the
-second whole sign-off run). Where the bus plan's own reading disagrees with it, the open
-points say so.
+Earlier drafts described run T6 and were timed without wire delay: the
+generator extracted parasitics but never gave them to the timer. Commit
+a9e11b4 fixed this (Method, Timing). No slack of those drafts holds.
+
+None of the slacks is a sign-off figure. The whole sign-off run of T10
+finds setup -48.3 ps at SS on 60 endpoints, worst ``tile_tdata[36]`` into
+``u_tile_fill/g_slot[1].write_data[36]``, output setup -67.3 ps on
+``scan_out[1]``, hold -17.2 ps at FF on the tile SRAMs' address, and 149
+pins over their slew limit at SS (Runs, section T10;
+``runs/signoff_gsdf_top.txt``). Where the bus plan's own reading disagrees
+with it, the open points say so.
 
 Method
 ------
@@ -63,12 +73,28 @@ Wires
    nets (the router also counts wire end extensions).
 
 Timing
-   The generator reads ``constraints/gsdf_top_func.sdc``, then sets every
-   clock propagated and extracts parasitics from the routes. The partitions
-   are timed by their Liberty views, as in the sign-off run. A stage's setup
-   and hold are the worst slack of the paths from its stations (or sources)
-   to the next stations' data pins (or the sinks), setup at SS and hold at
-   FF.
+   The generator extracts parasitics from the routes, writes them to a SPEF
+   and reads that SPEF for the slow and the fast corner, as the flow's final
+   report does. At each corner it then checks that every net with a load
+   has all its parasitics (``flow/measure/annotation.tcl``, the check of the
+   flat measure), and stops with an error if one has not. It then marks the
+   clock tree as built (``::clock_tree_built``), reads
+   ``constraints/gsdf_top_func.sdc`` and sets every clock propagated, so
+   that the port budgets count from the mean clock arrival, as the
+   Integration notes give (section Port budgets and insertion delay). The
+   partitions are timed by their Liberty views, as in the sign-off run. A
+   stage's setup and hold are the worst slack of the paths from its
+   stations (or sources) to the next stations' data pins (or the sinks),
+   setup at SS and hold at FF.
+
+   Before commit a9e11b4 the extraction never reached the timer (33,264
+   drivers unannotated on T6), so every stage was timed without wire delay.
+   Two readings of T6 were made that way. The first had also not marked the
+   clock tree as built, so the port budgets counted from the ideal clock
+   edge; the second marked it. Neither had parasitics in the timer. With the
+   fix, T6's pass-through first stage reads +3.6 ps hold at FF instead of
+   -29.4 ps, and the four other stages that read negative hold read +26.8
+   to +110.5 ps (commit a9e11b4).
 
 Repeaters
    Buffers and inverters (``BUF*``, ``INV*``, ``HB*``) on a stage's nets,
@@ -91,7 +117,7 @@ Columns
 Buses
 -----
 
-.. list-table:: Buses, sources and latency (run T6)
+.. list-table:: Buses, sources and latency (run T10)
    :header-rows: 1
 
    * - Bus
@@ -141,15 +167,17 @@ pass-through, and the generator writes no report when a latency differs.
 
 The stations of the operand, window and result buses, the operand root and
 the tile slots' read registers are placed by hand since run T5
-(``flow/gsdf_top/stations.tcl``). In T6's final database the partitions
-span x 1.2 to 105.7, 117.7 to 222.2, 234.2 to 338.8 and 350.8 to 455.3 um
+(``flow/gsdf_top/stations.tcl``); since T8 the same script also places the
+reset and configuration stations, which carry none of these buses and are
+not traced here. In T10's final database the partitions span x 1.2 to
+105.7, 117.7 to 222.2, 234.2 to 338.8 and 350.8 to 455.3 um
 (``runs/measures/channels.txt``); the tile SRAMs are the columns T0 to T3
 below.
 
 Operand bus
 ~~~~~~~~~~~
 
-.. list-table:: Operand stations (um, run T6)
+.. list-table:: Operand stations (um, run T10)
    :header-rows: 1
 
    * - Cycle
@@ -160,40 +188,40 @@ Operand bus
    * - t+1
      - ``read_data_valid``, ``read_data_last``
      - 2
-     - 74.3, 232.1 and 77.1, 225.3
-     - 73.7 to 77.8
+     - 93.6, 248.8 and 105.2, 247.7
+     - 92.9 to 105.8
    * - t+2
      - root: ``root_pose``
      - 208
-     - 47.1, 228.6
-     - 35.5 to 57.9
+     - 47.0, 228.5
+     - 36.3 to 57.9
    * - t+2
      - root: ``root_sphere``
      - 256
-     - 71.1, 228.6
-     - 57.2 to 84.8
+     - 71.2, 228.5
+     - 57.9 to 84.8
    * - t+2
      - ``root_valid``, ``root_last``
      - 2
-     - 79.7, 225.0 and 79.2, 224.8
-     - 78.5 to 80.4
+     - 99.0, 234.8 and 104.7, 243.1
+     - 98.3 to 105.4
    * - t+3
      - west station ``u_station_west``
      - 336
      - 110.2, 206.3
-     - 100.4 to 119.3
+     - 100.4 to 120.0
    * - t+3
      - east station ``u_station_east``
      - 336
-     - 342.8, 206.2
+     - 342.9, 206.2
      - 333.4 to 352.4
    * - t+3
      - ``east_valid``, ``east_last``
      - 2
-     - 81.9, 223.7 and 80.3, 222.9
-     - 79.7 to 82.6
+     - 100.3, 182.1 and 106.5, 237.2
+     - 99.6 to 107.1
 
-.. list-table:: Operand stages (wire length in um, run T6)
+.. list-table:: Operand stages (wire length in um, run T10)
    :header-rows: 1
 
    * - Stage
@@ -209,48 +237,50 @@ Operand bus
      - Hold (ps)
    * - t+1: SRAMs to root
      - 470
-     - 606
-     - 2,709
-     - 4,796
-     - 3,351
-     - 2,240
-     - 722
+     - 1,192
+     - 3,038
+     - 4,441
+     - 3,134
+     - 1,963
+     - 626
      - 2 (0)
-     - +590.4
-     - +19.2
+     - +568.1
+     - +29.4
    * - t+2: root to stations
-     - 1,822
-     - 24,024
-     - 19,296
-     - 35,877
-     - 13,654
-     - 41,662
-     - 5,465
-     - 1,354 (888)
-     - +615.8
-     - +0.9
+     - 1,875
+     - 24,572
+     - 19,586
+     - 36,273
+     - 13,723
+     - 40,823
+     - 4,706
+     - 1,407 (941)
+     - +246.8
+     - +17.4
    * - t+3: stations to partitions
-     - 1,426
-     - 20,773
-     - 21,465
-     - 27,153
-     - 11,701
-     - 17,646
-     - 1,586
-     - 752 (78)
-     - +473.7
-     - -6.1
+     - 2,295
+     - 24,069
+     - 24,666
+     - 27,746
+     - 12,554
+     - 13,113
+     - 1,337
+     - 1,621 (947)
+     - +3.0
+     - +78.7
 
 The valid and last bits also have a stage t+0 (dispatch to ``read_data_*``,
-8 nets, +581.6 ps setup, +17.2 ps hold). Synthesis merged the RTL's
-``west_valid`` and ``west_last`` into ``east_valid`` and ``east_last``,
-which drive all four partitions from beside the operand root (x 79.7 to
-82.6 um); they are not part of the hand-placed stations.
+8 nets, 4 repeaters of which the flow added 2, +571.1 ps setup, +44.5 ps
+hold). Synthesis merged the RTL's ``west_valid`` and ``west_last`` into
+``east_valid`` and ``east_last``, which drive all four partitions; they are
+not part of the hand-placed stations. The placer put ``east_valid`` at
+y 182.1 um, just above partition 0, and ``east_last`` beside the root's
+valid and last registers (x 99.6 to 107.1 um for the pair).
 
 Window bus
 ~~~~~~~~~~
 
-.. list-table:: Window stations (um, run T6)
+.. list-table:: Window stations (um, run T10)
    :header-rows: 1
 
    * - Cycle
@@ -261,50 +291,50 @@ Window bus
    * - t+1
      - ``read_data_beat``
      - 9
-     - 184.1, 230.4
-     - 177.9 to 187.3
+     - 183.2, 246.4
+     - 177.0 to 187.4
    * - t+1
      - ``read_data_valid``
      - 1
-     - 176.6, 240.4
-     - 175.9 to 177.3
+     - 184.1, 270.7
+     - 183.4 to 184.8
    * - t+2
      - slot A read register ``g_slot[0].read_data``
      - 256
      - 181.4, 218.4
-     - 179.3 to 183.7
+     - 178.6 to 184.4
    * - t+2
      - slot B read register ``g_slot[1].read_data``
      - 256
-     - 274.6, 218.4
+     - 274.7, 218.4
      - 272.0 to 277.8
    * - t+2
      - ``root_beat``
      - 9
-     - 185.4, 226.0
-     - 178.5 to 188.8
+     - 183.7, 223.1
+     - 177.6 to 188.0
    * - t+2
      - ``root_valid``
      - 1
-     - 176.3, 239.1
-     - 175.6 to 177.0
+     - 185.4, 269.9
+     - 184.7 to 186.0
    * - t+3
      - west station ``u_station_west``
      - 265
      - 110.9, 217.8
-     - 101.7 to 120.5
+     - 101.1 to 120.6
    * - t+3
      - east station ``u_station_east``
      - 265
-     - 342.7, 217.8
-     - 334.8 to 351.8
+     - 342.9, 217.8
+     - 333.4 to 352.4
    * - t+3
      - ``east_valid``
      - 1
-     - 177.0, 179.4
-     - 176.3 to 177.7
+     - 184.2, 180.2
+     - 183.5 to 184.9
 
-.. list-table:: Window stages (wire length in um, run T6)
+.. list-table:: Window stages (wire length in um, run T10)
    :header-rows: 1
 
    * - Stage
@@ -320,49 +350,50 @@ Window bus
      - Hold (ps)
    * - t+1: tile SRAMs to slot read registers
      - 2,070
-     - 2,521
-     - 639
-     - 8,017
-     - 21
-     - 19
+     - 2,318
+     - 759
+     - 8,216
+     - 62
+     - 32
      - 0
      - 11 (1)
-     - +524.5
-     - +17.3
+     - +521.2
+     - +3.6
    * - t+2: read registers to stations
-     - 2,555
-     - 15,786
-     - 17,333
-     - 16,429
-     - 22,934
-     - 53,881
-     - 4,940
-     - 1,520 (998)
-     - +557.5
-     - -2.9
+     - 2,562
+     - 19,205
+     - 19,564
+     - 16,896
+     - 22,831
+     - 50,132
+     - 3,945
+     - 1,527 (1,005)
+     - +153.0
+     - +44.1
    * - t+3: stations to partitions
-     - 1,101
-     - 12,599
-     - 12,795
-     - 29,617
-     - 21,441
-     - 22,418
-     - 2,703
-     - 570 (39)
-     - +312.5
-     - -11.7
+     - 2,677
+     - 30,168
+     - 17,506
+     - 22,321
+     - 15,324
+     - 12,142
+     - 2,505
+     - 2,146 (1,615)
+     - +10.4
+     - +60.5
 
 Stage t+1 holds the slots' 2:1 read multiplexers (1,025 logic cells) and
 stage t+2 the slot select and the bank lane order (513 logic cells). The
 address and valid bits have a stage t+0 (``tile_read_beat`` to
-``read_data_beat``, 35 nets, +610.0 ps setup, +18.5 ps hold). As on the
-operand bus, ``west_valid`` was merged into ``east_valid``, which drives
-all four partitions from x 177.0 um.
+``read_data_beat``, 33 nets, 22 repeaters of which the flow added 12,
++506.6 ps setup, +54.4 ps hold). As on the operand bus, ``west_valid`` was
+merged into ``east_valid``, which drives all four partitions from x 184.2,
+y 180.2 um.
 
 Result buses
 ~~~~~~~~~~~~
 
-.. list-table:: Result stations (um, run T6)
+.. list-table:: Result stations (um, run T10)
    :header-rows: 1
 
    * - Cycle
@@ -374,75 +405,77 @@ Result buses
      - west station ``u_reduce/u_station_west``, partition 0 bits (data
        and tag)
      - 144
-     - 106.2, 228.2
-     - 101.3 to 112.5
+     - 106.3, 228.2
+     - 101.5 to 112.5
    * - t+1
      - west station, partition 1 bits
      - 128
-     - 115.6, 228.7
-     - 109.8 to 120.6
+     - 115.4, 228.7
+     - 109.0 to 120.6
    * - t+1
      - east station ``u_reduce/u_station_east``, partition 2 bits
      - 128
-     - 338.7, 228.0
-     - 334.7 to 344.9
+     - 338.6, 228.0
+     - 334.8 to 345.6
    * - t+1
      - east station, partition 3 bits
      - 128
      - 348.0, 228.4
-     - 342.2 to 353.7
+     - 342.8 to 353.7
    * - t+1
      - ``station_valid``
      - 1
-     - 79.9, 233.4
-     - 79.2 to 80.6
+     - 98.8, 249.1
+     - 98.1 to 99.5
    * - t+2
      - first level ``west_cost``, ``west_gx``, ``west_gy``, ``west_gz``
      - 128
-     - x 230.8 to 278.9, y 229.3 to 236.7
-     - 111.3 to 363.6
+     - x 223.9 to 278.5, y 228.7 to 235.9
+     - 103.2 to 363.4
    * - t+2
      - first level ``east_cost``, ``east_gx``, ``east_gy``, ``east_gz``
      - 128
-     - x 329.1 to 358.7, y 230.3 to 237.1
-     - 324.4 to 362.6
+     - x 328.5 to 359.7, y 229.2 to 236.7
+     - 322.5 to 363.5
    * - t+2
      - ``level_tag``, ``level_valid``
      - 17
-     - 116.2, 243.4 (tag); 102.1, 245.6 (valid)
-     - 101.4 to 118.5
+     - 269.2, 250.7 (tag); 100.1, 250.7 (valid)
+     - 99.4 to 370.0
    * - t+3
      - second level ``sum_cost``, ``sum_gx``, ``sum_gy``, ``sum_gz``
      - 132
-     - x 350.3 to 379.5, y 234.9 to 243.0
-     - 328.4 to 404.0
+     - x 342.6 to 364.6, y 233.6 to 241.6
+     - 326.3 to 371.0
    * - t+3
      - ``sum_tag``, ``sum_valid``
      - 17
-     - 276.9, 249.6 (tag); 103.5, 245.3 (valid)
-     - 102.9 to 279.7
+     - 333.9, 256.3 (tag); 99.9, 251.2 (valid)
+     - 99.2 to 397.3
    * - t+4
      - output register ``res_data``
      - 128
-     - 386.5, 248.1
-     - 350.6 to 450.8
+     - 369.7, 245.8
+     - 335.1 to 450.3
    * - t+4
      - ``res_tag``, ``res_valid``
      - 17
-     - 448.7, 254.8 (tag); 398.0, 242.9 (valid)
-     - 397.3 to 450.5
+     - 448.8, 263.1 (tag); 348.5, 271.2 (valid)
+     - 347.9 to 450.6
 
 The centres of the first and second levels are those of their four field
 groups. The first and second levels are left to the placer: the west first
-level spreads over 252 um of the band. The tag registers stand at x 116.2,
-276.9 and 448.7 um in cycles t+2 to t+4; the valid registers of the
-reduction sit
-near x 80 to 104 um, and the valid bit travels to ``res_valid`` (x 398.0 um)
-in stage t+3. The result stations also hold each partition's 7-bit miss
-count (``part_res_miss``), which goes to MISS_COUNT and is not part of
-these buses; the generator does not count it.
+level spreads over 260 um of the band, and its centres lie 108 to 172 um
+east of the west station's. The tag registers have their centres at
+x 269.2, 333.9 and 448.8 um in cycles t+2 to t+4, and those of cycles t+2
+and t+3 spread over 192 and 215 um (x 178.5 to 370.0 and 181.9 to
+397.3 um). The valid registers of the reduction sit near x 99 to 100 um,
+and the valid bit travels to ``res_valid`` (x 348.5 um) in stage t+3. The
+result stations also hold each partition's 7-bit miss count
+(``part_res_miss``), which goes to MISS_COUNT and is not part of these
+buses; the generator does not count it.
 
-.. list-table:: Result stages (wire length in um, run T6)
+.. list-table:: Result stages (wire length in um, run T10)
    :header-rows: 1
 
    * - Stage
@@ -457,182 +490,184 @@ these buses; the generator does not count it.
      - Setup (ps)
      - Hold (ps)
    * - t+0: partition 0 to west station
-     - 146
-     - 91
-     - 1,834
-     - 3,157
-     - 5,775
-     - 1,077
+     - 147
+     - 561
+     - 1,617
+     - 2,994
+     - 6,000
+     - 796
      - 1
-     - 0
-     - +500.3
-     - +64.4
+     - 1 (1)
+     - +452.7
+     - +57.2
    * - t+0: partition 1 to west station
-     - 274
-     - 2,202
-     - 3,354
-     - 2,085
-     - 5,285
-     - 5,527
-     - 1,881
-     - 146 (146)
-     - +413.6
-     - +90.9
+     - 263
+     - 3,348
+     - 3,879
+     - 3,083
+     - 4,515
+     - 3,414
+     - 1,639
+     - 135 (135)
+     - +365.2
+     - +87.1
    * - t+0: partition 2 to east station
-     - 168
-     - 1,027
-     - 3,018
-     - 930
-     - 4,618
-     - 2,003
-     - 2,827
-     - 40 (40)
-     - +457.9
-     - +95.1
+     - 154
+     - 1,141
+     - 2,769
+     - 1,128
+     - 5,380
+     - 1,617
+     - 2,666
+     - 26 (26)
+     - +394.3
+     - +61.3
    * - t+0: partition 3 to east station
      - 256
-     - 2,687
-     - 6,035
-     - 6,968
-     - 691
-     - 226
-     - 0
+     - 3,236
+     - 5,958
+     - 6,369
+     - 721
+     - 290
+     - 61
      - 128 (128)
-     - +501.2
-     - +72.8
+     - +399.1
+     - +95.2
    * - t+1: west station to first level (result0, with tag and valid)
-     - 1,250
-     - 3,196
-     - 6,066
-     - 3,334
-     - 6,958
-     - 13,435
-     - 1,576
-     - 443 (291)
-     - +308.8
-     - +10.7
+     - 1,266
+     - 3,463
+     - 7,069
+     - 4,335
+     - 8,926
+     - 13,437
+     - 1,304
+     - 459 (307)
+     - -41.7
+     - -9.8
    * - t+1: west station to first level (result1)
-     - 1,200
-     - 3,141
-     - 5,805
-     - 2,433
-     - 6,924
-     - 13,288
-     - 1,576
-     - 411 (275)
-     - +295.6
-     - +20.9
+     - 1,208
+     - 3,246
+     - 6,401
+     - 3,330
+     - 7,918
+     - 11,414
+     - 1,081
+     - 419 (283)
+     - -40.7
+     - +26.7
    * - t+1: east station to first level (result2)
-     - 932
-     - 901
-     - 1,247
-     - 828
-     - 10
-     - 12
-     - 1
-     - 136 (0)
-     - +353.6
-     - +23.8
+     - 933
+     - 937
+     - 1,261
+     - 937
+     - 19
+     - 28
+     - 0
+     - 137 (1)
+     - +158.3
+     - +12.4
    * - t+1: east station to first level (result3)
      - 932
-     - 918
-     - 1,318
-     - 901
-     - 16
-     - 9
+     - 920
+     - 1,284
+     - 1,108
+     - 14
+     - 18
      - 0
      - 136 (0)
-     - +355.0
-     - +22.8
+     - +305.9
+     - +2.2
    * - t+2: first to second level (result0)
-     - 1,104
-     - 3,111
-     - 4,223
-     - 1,878
-     - 5,671
-     - 10,966
-     - 639
-     - 257 (218)
-     - +265.7
-     - +8.9
+     - 1,092
+     - 2,491
+     - 4,722
+     - 2,021
+     - 5,048
+     - 9,975
+     - 840
+     - 245 (206)
+     - -37.7
+     - +11.6
    * - t+2: first to second level (result1)
-     - 1,052
-     - 3,006
-     - 4,040
-     - 1,681
-     - 4,441
-     - 8,693
-     - 554
-     - 223 (200)
-     - +265.7
-     - +24.9
+     - 1,042
+     - 2,281
+     - 4,544
+     - 1,855
+     - 4,845
+     - 9,276
+     - 840
+     - 213 (190)
+     - -37.7
+     - +23.0
    * - t+2: first to second level (result2, result3)
-     - 852
-     - 1,436
-     - 1,186
-     - 932
-     - 15
-     - 218
+     - 855
+     - 886
+     - 1,122
+     - 608
+     - 17
+     - 240
      - 0
-     - 24 (0)
-     - +345.4
-     - +11.5
+     - 27 (3)
+     - +296.3
+     - +11.3
    * - t+3: second level to output register (result0)
-     - 509
-     - 3,673
-     - 1,368
-     - 1,781
-     - 291
-     - 1,135
-     - 6
-     - 228 (76)
-     - +465.2
-     - +21.3
+     - 613
+     - 3,239
+     - 1,501
+     - 771
+     - 130
+     - 457
+     - 0
+     - 332 (180)
+     - +317.5
+     - +0.8
    * - t+3: second level to output register (result1 to result3)
-     - 456
-     - 2,612
-     - 1,264
-     - 928
+     - 551
+     - 1,636
+     - 1,099
+     - 632
      - 0
      - 0
      - 0
-     - 193 (58)
-     - +465.2
-     - +26.9
+     - 288 (153)
+     - +390.0
+     - +0.8
    * - t+4: output register to ports (result0)
-     - 502
-     - 5,276
-     - 1,824
-     - 3,917
+     - 541
+     - 7,527
+     - 2,007
+     - 3,787
      - 0
      - 0
      - 0
-     - 357 (212)
-     - +400.1
-     - +35.0
+     - 396 (251)
+     - +245.3
+     - +51.1
    * - t+4: output register to ports (result1 to result3)
-     - 451
-     - 5,189
-     - 1,393
-     - 3,827
+     - 489
+     - 7,321
+     - 1,714
+     - 3,763
      - 0
      - 0
      - 0
-     - 323 (195)
-     - +409.7
-     - +35.0
+     - 361 (233)
+     - +245.3
+     - +51.1
 
 The logic of stages t+1 to t+3 is the reduction adders (131 to 702 logic
 cells a stage and bus). ``runs/bus_plan.txt`` gives each bus's stages in
 full; rows that are the same for several buses are merged above. The t+0
-setup slacks lie between +413.6 and +501.2 ps, within the 938 ps period.
-The t+4 stage ends at output ports, whose budgets count from the mean clock
-arrival.
+setup slacks lie between +365.2 and +452.7 ps, within the 938 ps period.
+The west half of the reduction fails setup: the t+1 and t+2 stages of
+result0 and result1 read -37.7 to -41.7 ps, while the east half's read
++158.3 ps at least. The t+4 stage ends at output ports, whose budgets count
+from the mean clock arrival.
 
 Pass-through
 ~~~~~~~~~~~~
 
-.. list-table:: Pass-through stations and stages (wire length in um, run T6)
+.. list-table:: Pass-through stations and stages (wire length in um, run T10)
    :header-rows: 1
 
    * - Stage
@@ -648,57 +683,56 @@ Pass-through
      - Setup (ps)
      - Hold (ps)
    * - t+0: ``traj_in`` to west station
-     - ``u_station_west``, 288 registers, 128.1, 186.9
-     - 880
-     - 20,689
-     - 5,315
-     - 8,693
-     - 2,423
-     - 7,255
-     - 180
-     - 592 (592)
-     - +296.1
-     - -29.4
+     - ``u_station_west``, 288 registers, 128.1, 186.8
+     - 870
+     - 16,516
+     - 4,539
+     - 11,967
+     - 2,507
+     - 8,188
+     - 103
+     - 582 (582)
+     - +145.0
+     - -2.6
    * - t+1: west to east station
      - ``u_station_east``, 288 registers, 326.3, 186.8
-     - 879
-     - 19,290
-     - 3,978
-     - 24,521
-     - 1,354
-     - 13,282
-     - 194
-     - 591 (303)
-     - +679.1
-     - -2.3
+     - 869
+     - 11,543
+     - 2,678
+     - 23,724
+     - 1,539
+     - 21,718
+     - 86
+     - 581 (293)
+     - +438.4
+     - +64.1
    * - t+2: east station to ``traj_out``
      - ports on the east edge
-     - 1,154
-     - 26,625
-     - 5,391
-     - 7,383
-     - 995
-     - 3,456
-     - 9
-     - 866 (578)
-     - +297.1
-     - +62.1
+     - 1,152
+     - 19,274
+     - 5,568
+     - 12,083
+     - 1,787
+     - 6,166
+     - 114
+     - 864 (576)
+     - +126.4
+     - +89.4
 
-The stations are placed by hand in 14 um wide blocks (x 122.3 to 135.8 um
+The stations are placed by hand in 14 um wide blocks (x 121.5 to 135.8 um
 and 320.2 to 332.4 um) just west and just east of the tile row, 0.28 and
 0.72 of the way across the core (``flow/gsdf_top/stations.tcl``, which
 moved them there because at a third and two thirds they stood under tiles
 T0 and T3). The specification asks for about a third and two thirds. The
-last stage meets the 420 ps output budget by 297.1 ps: each bit runs about
-130 um from the east station to its port through three repeaters (866 on
-288 bits), 152 um of wire a bit on average. The first stage fails hold by
-29.4 ps in this reading, where the sign-off run finds hold met; see the
-open points.
+last stage meets the 420 ps output budget by 126.4 ps: each bit runs about
+130 um from the east station to its port through three repeaters (864 on
+288 bits), 156 um of wire a bit on average. The first stage meets setup by
+145.0 ps and fails hold at FF by 2.6 ps; see the open points.
 
 SRAM columns
 ------------
 
-.. list-table:: Wires across each SRAM column (y 176.1 to 284.0 um, run T6)
+.. list-table:: Wires across each SRAM column (y 176.1 to 284.0 um, run T10)
    :header-rows: 1
 
    * - Column
@@ -710,48 +744,47 @@ SRAM columns
      - Crossing wires by bus
    * - pose buffer
      - 1.1 to 34.3
-     - 0 / 0 / 75
-     - 75
-     - 272 / 168 / 160
+     - 1 / 2 / 73
+     - 76
+     - 302 / 158 / 123
      - 1,372 / 1,273 / 1,446
-     - other 75
+     - traj 3, other 73
    * - sphere table
      - 54.3 to 87.6
-     - 251 / 249 / 300
-     - 934
-     - 415 / 592 / 432
+     - 174 / 235 / 302
+     - 833
+     - 433 / 576 / 408
      - 1,372 / 1,273 / 1,446
-     - operand 401, traj 281, window 138, other 114
+     - operand 305, traj 283, window 92, other 153
    * - T0
      - 138.2 to 171.5
-     - 160 / 160 / 638
-     - 1,334
-     - 343 / 349 / 820
+     - 89 / 108 / 724
+     - 1,285
+     - 335 / 348 / 867
      - 546 / 498 / 1,446
-     - window 382, operand 353, traj 288, result 242 (result0 126,
-       result1 116), other 69
+     - operand 338, window 331, traj 288, result 236 (result0 127,
+       result1 109), other 92
    * - T1
      - 191.5 to 224.7
-     - 63 / 22 / 669
-     - 1,203
-     - 355 / 365 / 974
+     - 73 / 40 / 664
+     - 1,215
+     - 353 / 361 / 978
      - 539 / 498 / 1,446
-     - window 464, operand 291, result0 132, traj 5, other 311
+     - window 453, operand 279, result0 119, traj 43, other 321
    * - T2
      - 231.7 to 265.0
-     - 105 / 76 / 741
-     - 1,441
-     - 353 / 361 / 980
+     - 103 / 76 / 742
+     - 1,473
+     - 357 / 359 / 981
      - 539 / 498 / 1,446
-     - window 431, operand 301, traj 272, result0 143, other 294
+     - window 453, operand 292, traj 278, result0 122, other 328
    * - T3
      - 285.0 to 318.2
-     - 105 / 104 / 635
-     - 1,370
-     - 347 / 352 / 817
+     - 91 / 78 / 649
+     - 1,278
+     - 344 / 352 / 840
      - 546 / 498 / 1,446
-     - operand 530, window 403, traj 277, result 126 (result0 124,
-       result2 2), other 34
+     - operand 477, window 346, traj 282, result0 123, other 50
 
 T0 to T3 are ``u_tile_fill/g_slot[s].g_tile[k]``: T0 and T1 are slot A, T2
 and T3 slot B. Each column has 2,800 M2, 2,250 M4 and 1,687 M6 tracks; the
@@ -762,18 +795,19 @@ above.
 
 No column has more crossing or used tracks than free tracks on any layer.
 DR-8 counted 2,360 wires against 1,690 tracks for a tile column. On the
-routed top of T6 the worst tile column (T2) has 1,441 crossing wires
-against 2,483 free tracks on M2, M4 and M6, and 741 crossing wires on M6
-against 1,446 free M6 tracks; its used M6 tracks, 980, are 68% of the free
-ones. The most used layer below the tile SRAMs is M4 in T1: 365 of 498
-free tracks (73%). The detailed route of T6 fits these wires with 0
-violations (Runs, section T6: the clocks balanced on the global route).
+routed top of T10 the worst tile column (T2) has 1,473 crossing wires
+against 2,483 free tracks on M2, M4 and M6, and 742 crossing wires on M6
+against 1,446 free M6 tracks; its used M6 tracks, 981, are 68% of the free
+ones. The most used layer below the tile SRAMs is M4 in T1: 361 of 498
+free tracks (72%). The detailed route of T10 fits these wires with 0
+violations (Runs, section T10: the registers levelled again on the global
+route).
 
 Self-test
 ---------
 
 ``make bus-plan-check``, which ``make bus-plan`` runs first, gives the
-generator three bad inputs and passes only when each run fails with its own
+generator four bad inputs and passes only when each run fails with its own
 message:
 
 .. list-table::
@@ -790,97 +824,119 @@ message:
    * - the operand bus with a latency of 4 (test case ``wrong_latency``)
      - ``bus operand: 1096 of 1096 sinks are 3 cycles from their sources,
        the specification gives 4 (first u_part0/op_last)``
+   * - the top's database with the wires of the four operand nets into
+       ``u_part1/op_tag[3:0]`` removed (test case ``unrouted_nets``)
+     - ``bus plan: 4 nets with loads have no parasitics ...``
 
-All three failed as expected in the run that wrote ``runs/bus_plan.txt``
-for T6, in about 50 s, and none wrote a report. The ``unmatched`` case also
-printed ``bus operand: no sink reaches source u_sph_tab/u_sram/u_macro``,
-since its operand bus has no sinks; the check does not look for that line.
-If the top's database is missing, the check fails too, because the second
-case then stops with the database message.
+All four failed as expected in the run that wrote ``runs/bus_plan.txt``
+for T10, in about 2 min 20 s, and none wrote a report. The ``unmatched``
+case also printed ``bus operand: no sink reaches source
+u_sph_tab/u_sram/u_macro``, since its operand bus has no sinks; the check
+does not look for that line. The ``unrouted_nets`` case stopped at the slow
+corner. If the top's database is missing,
+the check fails too, because the second case then stops with the database
+message.
 
 Findings
 --------
 
 * The stage counts of all seven buses match the specification.
 * The operand, window and result stations sit where the specification puts
-  them (section Floorplan): the west stations have their centres at x 106.2
-  to 115.6 um, above partitions 0 and 1 (x 1.2 to 222.2 um), and the east
-  stations at x 338.7 to 348.0 um, above partitions 2 and 3 (x 234.2 to
+  them (section Floorplan): the west stations have their centres at x 106.3
+  to 115.4 um, above partitions 0 and 1 (x 1.2 to 222.2 um), and the east
+  stations at x 338.6 to 348.0 um, above partitions 2 and 3 (x 234.2 to
   455.3 um). The operand root sits below dispatch and the sphere table,
-  beside the pose buffer (x 35.5 to 84.8 um), and each slot's read register
-  in its channel (x 179.3 to 183.7 and 272.0 to 277.8 um). The reduction
+  beside the pose buffer (x 36.3 to 84.8 um), and each slot's read register
+  in its channel (x 178.6 to 184.4 and 272.0 to 277.8 um). The reduction
   levels and the merged valid and last registers are left to the placer.
-* The operand and window buses cross every tile column (291 to 530
-  operand and 382 to 464 window wires a column): the operand root and the
+* The operand and window buses cross every tile column (279 to 477
+  operand and 331 to 453 window wires a column): the operand root and the
   slot read registers lie west of or between the tile SRAMs, and the east
   stations east of them.
 * The specification runs west-to-east buses in the band on M4 and M6, and
   on M6 over the SRAMs. The stages from the operand root and the slot read
-  registers to the stations use M6 for 41.7 and 53.9 mm and M4 for 35.9 and
-  16.4 mm, but also M2 for 24.0 and 15.8 mm. The pass-through uses M2 more
-  than M4 and M6 in two of its three stages: 20.7 mm of M2 against 8.7 mm
-  of M4 and 7.3 mm of M6 into the west station, and 26.6 mm of M2 against
-  7.4 and 3.5 mm to the ports. M5 includes the drops to the partitions' M5
-  pins; M7, the only layer the top may use over the partitions, carries at
-  most 5.5 mm a stage.
-* Setup at SS: every stage meets setup; between registers the least is
-  +265.7 ps (result0 and result1, first to second level), and at the ports
-  +296.1 ps (pass-through input).
-* Hold at FF: five stages read negative: the pass-through's first stage
-  (-29.4 ps), the window and operand stages into the partitions (-11.7 and
-  -6.1 ps), the window's read registers to its stations (-2.9 ps) and the
-  pass-through between its stations (-2.3 ps). The operand root to its
-  stations has +0.9 ps. Every other stage has at least +8.9 ps.
+  registers to the stations use M6 for 40.8 and 50.1 mm and M4 for 36.3 and
+  16.9 mm, but also M2 for 24.6 and 19.2 mm. The window's stage from its
+  stations to the partitions uses M2 most: 30.2 mm, against 22.3 mm of M4
+  and 12.1 mm of M6. The pass-through uses M2 more than M4 and M6 in two of
+  its three stages: 16.5 mm of M2 against 12.0 mm of M4 and 8.2 mm of M6
+  into the west station, and 19.3 mm of M2 against 12.1 and 6.2 mm to the
+  ports. M5 includes the drops to the partitions' M5 pins; M7, the only
+  layer the top may use over the partitions, carries at most 4.7 mm a
+  stage.
+* Setup at SS: four stages fail, all in the west half of the reduction:
+  result0 and result1 from the west station to the first level (-41.7 and
+  -40.7 ps) and from the first to the second level (-37.7 ps each). The
+  sign-off run's setup report at SS has the same two figures on
+  ``u_reduce/u_station_west/q[6]`` to ``u_reduce/west_cost[17]`` (-41.7 ps)
+  and ``u_reduce/west_gy[10]`` to ``u_reduce/sum_gy[26]`` (-37.7 ps). Every
+  other stage meets setup. Into the partitions the operand stage has
+  +3.0 ps and the window stage +10.4 ps; between other registers of the top
+  the least is +153.0 ps (the window's read registers to its stations); at
+  the ports +126.4 ps (pass-through output).
+* Hold at FF: two stages fail: result0 from the west station to the first
+  level (-9.8 ps) and the pass-through's first stage (-2.6 ps). The sign-off
+  run's hold report at FF has the first on ``u_reduce/u_station_west/q[272]``
+  to ``u_reduce/level_tag[2]`` at -9.8 ps. Three more stages have less than
+  +4 ps: the second level to the output register on all four result buses
+  (+0.8 ps), result3 from the east station to the first level (+2.2 ps)
+  and the window's tile SRAMs to the slot read registers (+3.6 ps). Every
+  other stage has at least +11.3 ps.
 
 Open points
 -----------
 
-* The sign-off run of T6 finds hold met everywhere (+0.2 ps at FF), and the
-  flat measure of T6 finds it met across the partition boundaries at FF
-  (``runs/measures/flat-func-ff.txt``: +33.0 ps at worst into ``u_part3``).
-  The bus plan disagrees on five stages (Findings). Its first reading of T6
-  had read the SDC before the parasitics and without marking the clock tree
-  as built (``::clock_tree_built``), so ``at_mean_arrival`` returned the
-  clock alone and the port budgets counted from the ideal clock edge, not
-  from the mean clock arrival as the Integration notes give (section Port
-  budgets and insertion delay): the pass-through read -187.2 ps hold on its
-  first stage and -19.9 ps setup on its last, the result output stages
-  +83.1 and +92.7 ps setup. ``flow/measure/bus_plan.tcl`` now reads the SDC
-  after the extraction with the tree marked built, as the flow's timing
-  report and the flat measure do, and every figure of this draft comes from
-  that second run. The pass-through's first stage still reads -29.4 ps hold
-  at FF; its cause was not found.
-* For the other four negative holds (-11.7, -6.1, -2.9 and -2.3 ps), the
-  paths run between registers of the top or into partition pins, and do not
-  touch a port budget. Their cause was not found. The generator extracts
-  its own parasitics in its session, where the flow's timing report reads
-  the flow's SPEF for each corner (``flow/common/timing_report.tcl``), but
-  that was not shown to change these paths.
-* The flat measure of T6 finds setup -229.1 ps at SS from
-  ``u_op_bcast/east_valid`` to the pose clock gate in ``u_part3``, on the
-  operand bus's t+3 stage, which the bus plan reads at +473.7 ps. The bus
-  plan times the partitions by the same Liberty views as the sign-off run
-  (``flow/measure/bus_plan.mk`` reads the top's library list, which holds
-  them), whose scalar setup constraints and missing slew limit do not price
-  the slew at the partition pins: 210 partition input pins see more than
-  320 ps at SS, 835.5 ps at ``u_part3/op_valid`` (Runs, section T6: flat
-  timing and clock arrival across the levels). The setup slacks of the
-  stages into the partitions (+473.7 ps operand, +312.5 ps window) are
-  therefore not meaningful. ``east_valid`` is one register beside the
-  operand root at x 81.9 um that drives all four partitions.
-* The bus plan does not read slew. The sign-off run of T6 finds 78 pins
-  over the 320 ps limit at SS on long band wires (Runs, section T6). One of
-  the two pins its excerpt names, the data pin of
-  ``u_win_bcast/u_station_east/q[54]`` at 428.4 ps
-  (``runs/signoff_gsdf_top.txt``), ends the window's t+2 stage.
-* The Runs record names the sign-off run's worst failing setup paths
-  (section T6: the clocks balanced on the global route). The worst ends at
-  ``u_part3/cfg_origin_z[0]`` and the next ones start at ``rst_n``; neither
-  is on these buses. The record does not name the pin of the third,
-  from ``u_dispatch`` into ``u_part3`` (-24 ps), and it was not read.
+* The west first level of the reduction (``west_cost``, ``west_gx``,
+  ``west_gy``, ``west_gz``) is left to the placer, which spreads it over
+  x 103.2 to 363.4 um with its field centres at x 223.9 to 278.5 um, 108 to
+  172 um east of the west station's, on the way to the second level
+  (x 326.3 to 371.0 um). The stages on
+  either side of it fail setup by 37.7 to 41.7 ps. Whether placing that
+  level by hand beside the west station closes them was not tried. T11
+  repaired T10's global route and was routed in detail (Runs, section T11);
+  its final report's worst setup path, -34.9 ps at SS, is again one of
+  these, ``u_reduce/u_station_west/q[5]`` to ``u_reduce/west_cost[12]``.
+  The bus plan was not made on T11.
+* The pass-through's first stage reads -2.6 ps hold at FF. The sign-off run
+  of T10 finds hold on this stage at SS (-0.3 ps, ``traj_in[1]`` into
+  ``u_traj_pipe/u_station_west/q[1]``, ``runs/signoff_gsdf_top.txt``), and
+  the flat measure reads the same -0.3 ps hold at SS
+  (``runs/measures/flat-func-ss.txt``) on a path it does not name.
+  At FF the sign-off run's five worst hold paths of ``core_clk`` go down to
+  -2.3 ps and none is on the pass-through. Why the bus plan reads 2.6 ps of
+  failure at FF on this stage was not found.
+* The flat measure of T10 finds the paths across the partition boundaries
+  met at SS (``runs/measures/flat-func-ss.txt``): +10.4 ps at least, from
+  ``u_win_bcast/east_valid`` to the window write clock gate in ``u_part3``,
+  the figure the bus plan reads on the window's stage into the partitions.
+  The bus plan reads +3.0 ps on the operand's stage into the partitions,
+  where the flat measure's worst input path of each partition is not an
+  operand path. The bus plan ends at the partition pins, under the Liberty
+  views' constraints, and the flat measure at the registers inside; which
+  operand pin has +3.0 ps was not traced. Hold across the boundaries is met
+  flat at FF (``runs/measures/flat-func-ff.txt``: +39.7 ps at worst, into
+  ``u_part3``); its worst hold at FF, -17.2 ps with -61.9 ps in all, is not
+  across a boundary and equals the sign-off run's, which is on the tile
+  SRAMs' address.
+* The bus plan does not read slew. The sign-off run of T10 finds 149 pins
+  over their slew limit at SS, worst ``place13612/A`` at 615 ps and
+  ``u_reduce/place18656/A`` at 580.6 ps (``runs/signoff_gsdf_top.txt``);
+  which stage each of these two pins is on was not traced. In the sign-off
+  run's slew report at SS, 63 of the 149 are partition input pins, held to
+  100 ps (worst ``u_part0/win_valid`` at 228.5 ps), and 29 are in
+  ``u_win_bcast``, among them data pins of ``u_win_bcast/u_station_east``
+  that end the window's t+2 stage (``q[5]`` at 429.2 ps).
+* The worst failing paths of the T10 sign-off run are not on these buses:
+  setup -48.3 ps from ``tile_tdata[36]`` into the slot B write register
+  ``u_tile_fill/g_slot[1].write_data[36]`` (the tile stream's write side),
+  output setup -67.3 ps on ``scan_out[1]`` from ``u_part0``, and hold
+  -17.2 ps at FF from ``u_tile_fill/write_beat`` into the address of tile
+  SRAM T3 (Runs, section T10). The flat measure's worst setup, -77.5 ps in
+  the functional mode, is also on ``scan_out[1]``
+  (``runs/measures/flat-func-ss.txt``).
 * The pass-through stations stand at 0.28 and 0.72 of the core width
   against the specification's about a third and two thirds, and the
   pass-through runs mostly on M2 in its first and last stages.
-* Only 5 pass-through wires cross column T1, against 272 to 288 in T0, T2
+* Only 43 pass-through wires cross column T1, against 278 to 288 in T0, T2
   and T3. Repeaters inside T1 would split the wires there; this was not
   traced.

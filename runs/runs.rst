@@ -580,8 +580,9 @@ parasitics before it balances the partitions' drops
   ``u_tile_fill/g_slot[1].write_data[36]`` behind a hold buffer of the
   clock-tree step and a BUFx2 driving 41.9 fF; output setup -67.3 ps on
   ``scan_out[1]``; hold -17.2 ps at FF on 7 endpoints, the tile SRAMs'
-  address; hold -0.3 ps at SS on ``traj_in[1]``), electrical (149 pins over
-  the 320 ps slew limit at SS, 615 ps worst) and clocks (one clock pin at
+  address pins worst and ``u_reduce/level_tag[2]``; hold -0.3 ps at SS on
+  ``traj_in[1]``), electrical (149 pins over their slew limit at SS, 63 of
+  them partition inputs held to 100 ps, 615 ps worst) and clocks (one clock pin at
   73.3 ps at TT against 60 ps). The port registers lie within 25.4 ps of
   their mean. These are the misses of a route that no repair has timed.
 - A trial of ``make eco`` on T10's routed database took setup from -68.7 to
@@ -605,3 +606,33 @@ buffers. After their incremental route the global route's parasitics give
 setup +0.03 ps and hold +10.0 ps; the partition pins lie at 302.0 to
 343.1 ps for 316.0 ps and ``ctrl_clk``'s mean 21.0 ps after ``core_clk``'s.
 The session took 17 min.
+
+- Detailed route: 0 violations after 1 h 42 min on 12 threads (13
+  optimization iterations, the last 20 of the time on one violation); the
+  final stage took 4 min; the final report reads setup -34.9 ps at SS (TNS
+  -248 ps). 34,317 top cells, 997,493 um of wire.
+- Whole sign-off (``make signoff-top``, 16 min): SIGNOFF OPEN, 26 checks
+  pass (drc, lvs, ir 1.80%, equiv, rtl, crossings, structure, power,
+  gatesim, parasitics, routing among them); open: slack (setup -34.9 ps at
+  SS on 6 endpoints, all from the reduction's west station to its first
+  level; hold -11.1 ps at SS from ``u_dispatch/config_done`` to
+  ``u_csr/config_request``, and -0.1 ps at FF on ``tile_tdata[108]``),
+  electrical (19 pins over their slew limit at SS, 399 ps worst, against
+  149 in T10; the partition input ``u_part2/op_pose[37]`` at 120 ps against
+  100 ps at TT and FF) and clocks (one clock pin at 99.4 ps at TT against
+  60 ps, ``u_reduce/level_tag[4]``). ``scan_out[1]`` now meets its output
+  budget. The port registers lie within 41.6 ps of their mean.
+- Final-netlist simulation (``make gatesim-figures``): pass-through 2 cycles
+  in all 44 runs, results 29 cycles. Scan flush of the final netlist: 12
+  chains, 16,266 flops, pass.
+- Own measures (``make measures``): flat setup -34.9 ps at SS (the same
+  path), hold -11.1 ps at SS and -0.1 ps at FF; the paths across the
+  partition boundary have at least +40.2 ps into the partitions and -3.5 ps
+  out of them (``scan_out`` in ``func``). The one set of partition budgets
+  still breaks on the scan pins in ``func`` (up to 705.6 ps against
+  300 ps), on ``u_part3/op_last`` (546.9 ps against 300 ps) and on result
+  outputs' minimum (down to -39.3 ps against 0). The top's registers spread
+  74.2 ps at SS (T10: 49.9 ps); clock arrival across the levels passes.
+  SLVT 13.1% in the top.
+- The bus plan was not made on T11; ``runs/bus_plan.txt`` and the draft
+  are T10's.

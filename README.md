@@ -15,29 +15,31 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +23.7 ps, hold +6.0 ps (FF), SIGNOFF PASS | P5 |
-| Core clock, top | as above | setup -48.3 ps (SS, 60 endpoints), `scan_out[1]` -67.3 ps, hold -17.2 ps (FF, 7 endpoints); SIGNOFF OPEN | T10 |
-| Core clock, flat across the levels | as above | setup -77.5 ps (SS, `scan_out[1]` in `func`), hold -17.2 ps (FF); fails | T10, `make measure-flat` |
+| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF, 1 endpoint); SIGNOFF OPEN | T11 |
+| Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T10 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T10 gatesim |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T11 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T11 gatesim |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,184 final | P5 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,794 at synthesis; 33,769 final with the trees, repeaters and hold buffers | T10 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,794 at synthesis; 34,317 final with the trees, repeaters and hold buffers | T11 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P5, `make measure-utilization` |
-| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | P5, T10 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | T10, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 13.3% | P5, T10, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.34%, top 1.80% | P5, T10 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 26.7 ps, top 25.4 ps | P5, T10 |
+| Outline | about 1.6:1 | top 456.408 x 285.12 um (1.60:1), partition 104.544 x 174.96 um | P5, T11 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | T11, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 13.1% | P5, T11, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.34%, top 1.80% | P5, T11 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 26.7 ps, top 41.6 ps | P5, T11 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
 
 The partition's layout figures come from commit 73e4145 (run P5 of the run
 record in `runs/runs.rst`, sign-off excerpt `runs/signoff_gsdf_part.txt`); the
-top's from run T10, the present RTL (1de473f) through the top flow of commit
-b15138d (sign-off excerpt `runs/signoff_gsdf_top.txt`, figures in
-`runs/signoff.csv`, own measures in `runs/measures/`, bus plan in
-`runs/bus_plan.txt`). The bench, coverage and mutant figures were measured by
+top's from run T11, the present RTL (1de473f): run T10 through the top flow
+of commit b15138d, then the last repair of the global-route step of c2eac69
+on T10's global route, routed in detail and finished (sign-off excerpt
+`runs/signoff_gsdf_top.txt`, figures in `runs/signoff.csv`, own measures in
+`runs/measures/`). The bus plan in `runs/bus_plan.txt` and
+`doc/bus_plan.rst` is T10's. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -72,24 +74,26 @@ Closed:
 - The partition's abstract: LEF and one Liberty view a corner, each written
   in a session of its own from an SDC without a driving cell; since cadac1d
   timed at 100 ps of input slew, which its inputs carry as their limit.
-- The top of the present RTL from RTL to GDS (run T10): clock trees with the
-  registers' branches levelled on the global route's parasitics, global
-  route with no overflow (DR-7, DR-8; congestion map `runs/gsdf_top_congestion.png`),
+- The top of the present RTL from RTL to GDS (runs T10 and T11): clock
+  trees with the registers' branches levelled on the global route's
+  parasitics, global route with no overflow (DR-7, DR-8; congestion map
+  `runs/gsdf_top_congestion.png`), a last repair on the whole-design route,
   detailed route with no violation, fill, GDS with the partition's merged,
   and a whole `signoff` run in `func` and `shift` at SS, TT and FF whose
-  verdict is SIGNOFF OPEN: 26 checks pass (drc, lvs, ir, equiv, rtl,
+  verdict is SIGNOFF OPEN (T11): 26 checks pass (drc, lvs, ir, equiv, rtl,
   crossings, structure, power, gatesim on the final netlist among them) and
   slack, clocks and electrical stay open, each a row of `signoff/pending`.
-  The port registers lie within 25.4 ps of their mean against 46.9 ps
+  The port registers lie within 41.6 ps of their mean against 46.9 ps
   (DR-10 at both levels).
 - Scan flush: the final netlists of both levels shift every chain unchanged
-  (`runs/scan_flush.txt`); a cut chain fails.
+  (top T11: 12 chains, 16,266 flops; `runs/scan_flush.txt`); a cut chain
+  fails.
 - The project's own measures, each seen to fail on a bad input
-  (`runs/measures/selftest.txt`), have results on T10's final databases in
+  (`runs/measures/selftest.txt`), have results on T11's final databases in
   `runs/measures/`: flat timing of both levels in both modes at SS and FF,
   clock arrival across the levels, utilization, channels and SLVT share.
-- The bus plan draft (`doc/bus_plan.rst`, `runs/bus_plan.txt`): every bus's
-  stage count matches the specification's latency, and no SRAM column
+- The bus plan draft (`doc/bus_plan.rst`, `runs/bus_plan.txt`, on T10): every
+  bus's stage count matches the specification's latency, and no SRAM column
   carries more wires than it has free tracks (DR-8). Its generator now times
   the stages on the extraction and fails on nets without parasitics; before,
   it had timed every stage without wire delay.
@@ -98,23 +102,23 @@ Closed:
   result at 29 cycles (`make gatesim-figures`, `runs/gatesim_top.txt`).
 
 Open (the pending list is `signoff/pending`, a row for each open check):
-- Top timing (T10): setup -48.3 ps at SS on 60 endpoints, worst
-  `tile_tdata[36]` into the tile buffer's write registers behind a hold
-  buffer placed at the clock-tree stage; `scan_out[1]` -67.3 ps in `func`;
-  hold -17.2 ps at FF on 7 endpoints, the tile SRAMs' address pins. These
-  are misses of the whole-design route after the hold repair, which no
-  repair had timed. Since c2eac69 the global-route step repairs once more on
-  that route; run T11 applies it to T10's route (setup +0.03 ps and hold
-  +10.0 ps on the global route's parasitics), see `runs/runs.rst` for how far
-  it came.
-- Top slew (T10): 149 pins over the 320 ps limit at SS, 615 ps worst, and
-  one clock pin at 73.3 ps at TT against 60 ps.
-- Flat timing (T10, `runs/measures/`): setup -77.5 ps at SS on `scan_out[1]`
-  in `func`; hold -17.2 ps at FF. The paths across the partition boundary
-  that failed on T6 (-229.1 ps into `u_part3`) now have +10.4 ps at least.
+- Top timing (T11): setup -34.9 ps at SS on 6 endpoints, all from the
+  reduction's west station to its first level, which the placer spreads 108
+  to 172 um east of the station (the bus plan of T10 reads the same stages
+  at -41.7 and -37.7 ps); hold -11.1 ps at SS from `u_dispatch/config_done`
+  to `u_csr/config_request` and -0.1 ps at FF on `tile_tdata[108]`.
+- Top slew (T11): 19 pins over their limit at SS, 399 ps worst against
+  320 ps, and the partition input `u_part2/op_pose[37]` at 120 ps against its
+  100 ps at TT and FF; one clock pin at 99.4 ps at TT against 60 ps
+  (`u_reduce/level_tag[4]`).
+- Flat timing (T11, `runs/measures/`): the same misses as the sign-off run.
   The one set of partition budgets still breaks on the scan pins in `func`
-  (up to 712.3 ps against 300 ps) and on result outputs' minimum (down to
-  -36.1 ps against 0); `rst_n` meets its budget since the stations.
+  (up to 705.6 ps against 300 ps), on `u_part3/op_last` (546.9 ps against
+  300 ps) and on result outputs' minimum (down to -39.3 ps against 0); `rst_n`
+  meets its budget since the stations.
+- The global-route step of the flow is what T10 and T11 ran in two parts
+  (T11's last repair in a session of its own on T10's route); `make results`
+  runs them in one session, which has not been run end to end.
 - The ECO stage (`make eco`, `doc/eco.rst`) is not part of `make results`;
   on T6 it improved setup and its result was never taken to GDS and
   sign-off. A trial on T10 was stopped for T11.
