@@ -84,11 +84,13 @@ namespace eval balance {
   # two to four times their span), and on run T8 the gated pose-capture
   # branch came 100 ps after the others, which the hold repair answered
   # with 2,863 buffers
-  proc registers {} {
+  # tag names the buffers and nets that a call adds: a second call under the
+  # same tag makes names that exist, and odb then returns NULL
+  proc registers {tag} {
     for {set pass 1} {$pass <= 3} {incr pass} {
       global_route -start_incremental
       set added 0
-      foreach clock {core_clk ctrl_clk} { incr added [::equalize $clock grt$pass {}] }
+      foreach clock {core_clk ctrl_clk} { incr added [::equalize $clock $tag$pass {}] }
       if {$added} { detailed_placement }
       global_route -end_incremental
       estimate_parasitics -global_routing
@@ -104,15 +106,15 @@ namespace eval balance {
 
   # rounds of measure, add, legalize and route the new nets
   # (the router follows the edits made after -start_incremental)
-  proc run {} {
+  proc run {tag} {
     for {set round 0} {$round < 5} {incr round} {
       global_route -start_incremental
-      set added [step $round]
+      set added [step $tag$round]
       if {$added} { detailed_placement }
       global_route -end_incremental
       if {!$added} return
       estimate_parasitics -global_routing
     }
-    step final 0
+    step ${tag}final 0
   }
 }

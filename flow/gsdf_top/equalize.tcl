@@ -20,6 +20,8 @@ proc buffer_chain {net iterms masters name x y} {
   foreach master $masters {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_$stage"]
     set output [odb::dbNet_create $block "${name}_${stage}_net"]
+    # odb returns NULL for a name that exists
+    if {$buffer eq "NULL" || $output eq "NULL"} { error "buffer_chain: ${name}_$stage or its net exists already" }
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
@@ -72,9 +74,7 @@ proc register_arrivals {clock} {
         dict lappend branches [[$driver getInst] getName]/CLK $time
         break
       }
-      # a driver without an input A ends the walk: the second levelling of
-      # the make signoff run of 3e540a4 stopped on one ("invalid command
-      # name NULL") after the whole-design route
+      # a driver without an input A (a register or a macro) ends the walk
       set input [[$driver getInst] findITerm A]
       if {$input eq "NULL"} break
       set net [$input getNet]

@@ -7,8 +7,8 @@ global_connect
 source [file join [file dirname [info script]] balance.tcl]
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
-balance::registers
-balance::run
+balance::registers grt
+balance::run ""
 
 set_dont_use $::env(DONT_USE_CELLS)
 # a repair on the route's parasitics, then the cells it moved or added
@@ -48,9 +48,9 @@ report_worst_slack -min
 # that route moves the clocks again: on run T12 the core_clk registers' mean
 # went from 547.8 to 572.2 ps, ctrl_clk's came 41 ps before it and the
 # partition pins 14 to 36 ps off their target, so they are levelled and
-# balanced again before the last repair
-balance::registers
-balance::run
+# balanced again before the last repair, under names of their own
+balance::registers route
+balance::run route
 
 # a last repair on the whole-design route, which is not the one the first
 # repair timed: on run T10 it left setup at -69.8 ps at SS and, once routed
