@@ -44,9 +44,9 @@ in `runs/measures/`) and from one round of the ECO stage on T11's routed
 database (commit 1b34b14). The bus plan in `runs/bus_plan.txt` and
 `doc/bus_plan.rst` is T10's. No top of the present flow and RTL has been
 routed: T12 (global route of the new placement) is a trial, and the
-`make signoff` run of commit 454710f was in the top's clock tree when this
-page was written. The records are in
-`runs/runs.rst`. The bench, coverage and mutant figures were measured by
+`make signoff` run of commit da1ffe3 had finished the top's global-route
+step (setup -74.7 ps, hold -4.6 ps) and was in its detailed route when this
+page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -122,13 +122,20 @@ without a colon):
   timing-driven buffers (repair after placement -259.6 ps, against no
   violation on T12); the top's global placement now stops at 20% overflow,
   which gave +2.9 ps on the same input (commit 3e540a4, `runs/runs.rst`).
-  The run was started again on 3e540a4; its global-route step reached the
-  whole-design route (no overflow; setup -173.1 ps, hold -41.6 ps,
-  `ctrl_clk` 96 ps before `core_clk`) and then stopped in the second
-  levelling of the clocks on a clock driver without an input A. The walk
-  now stops at such a driver (454710f), and the run was started again from
-  the top's clock tree when this page was written; it resumes from its
-  stamps.
+  Twice its global-route step stopped in the second levelling of the clocks
+  ("invalid command name NULL"): the second call made buffers under the
+  first call's names, which odb refuses. The calls are named apart since
+  da1ffe3, and on that commit the step ran through in 80.4 min: no overflow,
+  setup +0.03 ps after the last setup repair and -74.7 ps once its 539 hold
+  buffers were routed, hold -4.6 ps, 6,185 hold buffers in the database
+  (3,707 from the clock-tree step). The detailed route was running when this
+  page was written; the run resumes from its stamps.
+- Setup lost to hold buffers: on this run's databases the worst paths carry
+  hold buffers put in before the clocks were levelled again (13 on one tile
+  SRAM's chip enable, which then has 111 ps of hold slack at FF), and the
+  tile write gate's registers are clocked 84 ps before the reference
+  register of the port budgets on a route made again in a session of its
+  own. Not changed yet.
 - Trial T12 (the stations' control registers and the reduction levels placed
   with their stations) reached -29.1 ps of setup on the global route after
   the last repair; the whole-design route moved the clocks, which the
