@@ -44,9 +44,10 @@ in `runs/measures/`) and from one round of the ECO stage on T11's routed
 database (commit 1b34b14). The bus plan in `runs/bus_plan.txt` and
 `doc/bus_plan.rst` is T10's. No top of the present flow and RTL has been
 routed: T12 (global route of the new placement) is a trial, and the
-`make signoff` run of commit da1ffe3 had finished the top's global-route
-step (setup -74.7 ps, hold -4.6 ps) and was in its detailed route when this
-page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
+`make signoff` run of commit da1ffe3 had routed the top with no violation
+(global route: setup -74.7 ps, hold -4.6 ps; detailed route, extracted:
+setup -88.1 ps, hold -3.9 ps, 74 slew pins) and was in its ECO stage when
+this page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -128,7 +129,9 @@ without a colon):
   da1ffe3, and on that commit the step ran through in 80.4 min: no overflow,
   setup +0.03 ps after the last setup repair and -74.7 ps once its 539 hold
   buffers were routed, hold -4.6 ps, 6,185 hold buffers in the database
-  (3,707 from the clock-tree step). The detailed route was running when this
+  (3,707 from the clock-tree step). The detailed route took 51.7 min to 0
+  violations; extracted, the routed top reads setup -88.1 ps, hold -3.9 ps
+  and 74 pins over their slew limit. The ECO stage was running when this
   page was written; the run resumes from its stamps.
 - Setup lost to hold buffers: on this run's databases the worst paths carry
   hold buffers put in before the clocks were levelled again (13 on one tile
