@@ -59,6 +59,16 @@ balance::run route
 set ::env(SLEW_MARGIN) 30
 repair_on_route repair_design_helper
 repair_on_route repair_timing_helper
+# the hold buffers of that repair cost setup once routed: its setup repair
+# ended at +0.04 ps on T12 and +0.03 ps on the make signoff run of da1ffe3,
+# and after the hold buffers' route they read -29.1 and -74.7 ps. Setup is
+# repaired once more on their routes (the step again from that run's clock tree:
+# +0.04 ps, hold unchanged at -4.6 ps)
+proc repair_setup_only {} { repair_timing_helper -setup }
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_on_route repair_setup_only
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

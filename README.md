@@ -131,14 +131,22 @@ without a colon):
   buffers were routed, hold -4.6 ps, 6,185 hold buffers in the database
   (3,707 from the clock-tree step). The detailed route took 51.7 min to 0
   violations; extracted, the routed top reads setup -88.1 ps, hold -3.9 ps
-  and 74 pins over their slew limit. The ECO stage was running when this
-  page was written; the run resumes from its stamps.
+  and 74 pins over their slew limit. The first ECO round took that to
+  setup -55.7 ps, hold +2.0 ps (FF) and no slew pin, with 0 router
+  violations; the second round was running when this page was written.
 - Setup lost to hold buffers: on this run's databases the worst paths carry
   hold buffers put in before the clocks were levelled again (13 on one tile
   SRAM's chip enable, which then has 111 ps of hold slack at FF), and the
   tile write gate's registers are clocked 84 ps before the reference
   register of the port budgets on a route made again in a session of its
-  own. Not changed yet.
+  own. The global-route step now repairs setup once more after the last
+  hold repair's buffers are routed: on the same clock-tree database the
+  step then ends at +0.04 ps instead of -74.7 ps (trial A, not routed).
+- The clocks on the route: extracted, the routed top's registers sit 34 ps
+  earlier than the global route's estimate put them, unevenly by gate, and
+  the partitions are clocked 24 to 52 ps late against them; about 450 ps of
+  unshared clock path on each side of a path between branches costs some
+  45 ps of derating. Not changed yet (closure items 5 and 6).
 - Trial T12 (the stations' control registers and the reduction levels placed
   with their stations) reached -29.1 ps of setup on the global route after
   the last repair; the whole-design route moved the clocks, which the
