@@ -15,7 +15,7 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6 |
-| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps | T11; T11 ECO (slack, clocks and electrical only) |
+| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow, routed, after one ECO round (the ECO stage's own extraction, not a sign-off run): setup -55.7 ps, hold +2.0 ps (FF), no slew pin | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 |
 | Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
 | Partition budgets, one set for four places | flat timing in both modes | func: `op_last` 546.9 ps and `op_valid` 429.0 ps against 300 ps (`u_part3`; the merged control registers, placed apart since), result outputs' minimum -39.3 ps against -50 ps; shift: scan pins up to 2,330.6 ps against 3,000 ps; fails | T11 with P5, `make measure-flat` |
 | No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and P6's final netlist: none; T11's final netlist: `scan_out` and one response bit, fixed since | `make fourstate-rtl`, `fourstate-netlist` |
@@ -33,7 +33,7 @@ evaluate two spheres per cycle between them.
 | Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 41.6 ps | P6, T11 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
-| CI time | about 20 minutes | 603 s, 13 of 13 steps | `make ci` on a clean clone of 1b44257, 4 cores, loaded machine |
+| CI time | about 20 minutes | 504 s, 13 of 13 steps | `make ci` on a clean clone of facc633, 4 cores, beside a top run |
 
 The partition's layout figures come from run P6, the partition stages of
 `make signoff` on a clean clone of commit 3fc259b, signed off again at
@@ -203,15 +203,31 @@ netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
 side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of 1b44257 with `CI_CORES=4` on a loaded machine it passed 13 of
-13 steps in 603 s. It writes the partition abstract into `build/`, so run it in
+clean clone of facc633 with `CI_CORES=4` beside a top run it passed 13 of
+13 steps in 504 s. It writes the partition abstract into `build/`, so run it in
 a clean clone, not in a tree whose `build/` holds a final partition.
 
 `make signoff` rebuilds every result from the committed files, both levels
 from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
 check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
-is not run again (`doc/rebuild.rst`). Other targets:
+is not run again (`doc/rebuild.rst`). Its stages took, on 8 threads
+(`build/signoff_run/summary.txt` of the runs on clean clones of 3fc259b,
+3e540a4 and da1ffe3; the ECO round from its files' times; the top's final
+stage and checks from T11, since this flow has not reached them yet):
+
+| Stage | Time | Stage | Time |
+|---|---|---|---|
+| `part-synth` | 1.0 min | `top-synth` | 0.8 min |
+| `part-floorplan` | 1.2 min | `top-floorplan` | 1.5 min |
+| `part-place` | 24.2 min | `top-place` | 9.1 min |
+| `part-cts` | 1.3 min | `top-cts` | 3.7 min |
+| `part-route` | 15.4 min | `top-grt` | 80.4 min (89.3 with the setup repair of facc633, trial A) |
+| `part-final` | 2.3 min | `top-route` | 52.0 min |
+| `signoff-part` | 4.1 min | `top-eco` | 45 min a round, up to two |
+| `top-abstract` | 1.0 min | `top-final`, `signoff-top` | about 6 and 16 min (T11) |
+
+Other targets:
 
 | Target | Does |
 |---|---|
