@@ -15,7 +15,7 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6 |
-| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow, routed, after one ECO round (the ECO stage's own extraction, not a sign-off run): setup -55.7 ps, hold +2.0 ps (FF), no slew pin | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 |
+| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow, routed, after the ECO stage's two rounds (its own extraction, not a sign-off run): setup -12.0 ps (SS, TNS -13.2 ps), hold +6.4 ps (SS) and +7.1 ps (FF), no slew pin | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 |
 | Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
 | Partition budgets, one set for four places | flat timing in both modes | func: `op_last` 546.9 ps and `op_valid` 429.0 ps against 300 ps (`u_part3`; the merged control registers, placed apart since), result outputs' minimum -39.3 ps against -50 ps; shift: scan pins up to 2,330.6 ps against 3,000 ps; fails | T11 with P5, `make measure-flat` |
 | No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and P6's final netlist: none; T11's final netlist: `scan_out` and one response bit, fixed since | `make fourstate-rtl`, `fourstate-netlist` |
@@ -46,8 +46,8 @@ database (commit 1b34b14). The bus plan in `runs/bus_plan.txt` and
 routed: T12 (global route of the new placement) is a trial, and the
 `make signoff` run of commit da1ffe3 had routed the top with no violation
 (global route: setup -74.7 ps, hold -4.6 ps; detailed route, extracted:
-setup -88.1 ps, hold -3.9 ps, 74 slew pins) and was in its ECO stage when
-this page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
+setup -88.1 ps, hold -3.9 ps, 74 slew pins; after the ECO stage -12.0 ps and
++6.4 ps) and was in its final stage when this page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -131,9 +131,10 @@ without a colon):
   buffers were routed, hold -4.6 ps, 6,185 hold buffers in the database
   (3,707 from the clock-tree step). The detailed route took 51.7 min to 0
   violations; extracted, the routed top reads setup -88.1 ps, hold -3.9 ps
-  and 74 pins over their slew limit. The first ECO round took that to
-  setup -55.7 ps, hold +2.0 ps (FF) and no slew pin, with 0 router
-  violations; the second round was running when this page was written.
+  and 74 pins over their slew limit. The ECO stage's two rounds (77.4 min)
+  took that to setup -55.7 and then -12.0 ps (TNS -13.2 ps), hold +6.4 ps
+  (SS) and +7.1 ps (FF), no slew pin, 0 router violations; the final stage
+  and the top's sign-off were running when this page was written.
 - Setup lost to hold buffers: on this run's databases the worst paths carry
   hold buffers put in before the clocks were levelled again (13 on one tile
   SRAM's chip enable, which then has 111 ps of hold slack at FF), and the
