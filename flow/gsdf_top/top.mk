@@ -133,10 +133,12 @@ TOP_STAGE ?= 3_place
 TOP_STAGE_VIEWS = 3_place:placed:placement 4_cts:cts:placement 5_1_grt:grt:global_route \
   5_route:routed:extraction 6_final:final:extraction
 TOP_STAGE_VIEW = $(subst :, ,$(filter $(TOP_STAGE):%,$(TOP_STAGE_VIEWS)))
+# the final stage runs in the flow variant eco (top-final)
+TOP_STAGE_VARIANT = $(if $(filter 6_final,$(TOP_STAGE)),eco,base)
 top-report:
 	test -n '$(TOP_STAGE_VIEW)'
 	mkdir -p $(TOP_REPO)/runs
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE) \
+	$(TOP_ORFS) run FLOW_VARIANT=$(TOP_STAGE_VARIANT) RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE) \
 	  TOP_STAGE=$(TOP_STAGE) TOP_PARASITICS=$(word 3,$(TOP_STAGE_VIEW)) \
 	  TOP_REPORT=$(TOP_REPO)/runs/gsdf_top_$(word 2,$(TOP_STAGE_VIEW))_timing.txt
 

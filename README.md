@@ -47,7 +47,9 @@ routed: T12 (global route of the new placement) is a trial, and the
 `make signoff` run of commit da1ffe3 had routed the top with no violation
 (global route: setup -74.7 ps, hold -4.6 ps; detailed route, extracted:
 setup -88.1 ps, hold -3.9 ps, 74 slew pins; after the ECO stage -12.0 ps and
-+6.4 ps) and was in its final stage when this page was written. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
++6.4 ps) and was in its final stage when this page was written; the layout picture and `runs/gsdf_top_final_timing.txt`
+are that run's final top (setup -12.0 ps, hold +6.5 ps, not signed off).
+The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
