@@ -15,7 +15,7 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6 |
-| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow, routed, after the ECO stage's two rounds (its own extraction, not a sign-off run): setup -12.0 ps (SS, TNS -13.2 ps), hold +6.4 ps (SS) and +7.1 ps (FF), no slew pin | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 |
+| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow (`make signoff` of da1ffe3, its two ECO rounds, whole `signoff` run): setup -12.3 ps (SS, 3 endpoints), hold passes, 2 slew pins, 10 clock pins over 60 ps at TT (worst 164.1 ps); SIGNOFF OPEN, 26 checks pass | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 (`runs/signoff_gsdf_top.txt`) |
 | Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
 | Partition budgets, one set for four places | flat timing in both modes | func: `op_last` 546.9 ps and `op_valid` 429.0 ps against 300 ps (`u_part3`; the merged control registers, placed apart since), result outputs' minimum -39.3 ps against -50 ps; shift: scan pins up to 2,330.6 ps against 3,000 ps; fails | T11 with P5, `make measure-flat` |
 | No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and P6's final netlist: none; T11's final netlist: `scan_out` and one response bit, fixed since | `make fourstate-rtl`, `fourstate-netlist` |
@@ -38,18 +38,17 @@ evaluate two spheres per cycle between them.
 The partition's layout figures come from run P6, the partition stages of
 `make signoff` on a clean clone of commit 3fc259b, signed off again at
 172383b (excerpt `runs/signoff_gsdf_part.txt`, figures in
-`runs/signoff.csv`). The top's come from run T11 (RTL 1de473f, the flow of
-commit c2eac69; sign-off excerpt `runs/signoff_gsdf_top.txt`, own measures
-in `runs/measures/`) and from one round of the ECO stage on T11's routed
-database (commit 1b34b14). The bus plan in `runs/bus_plan.txt` and
-`doc/bus_plan.rst` is T10's. No top of the present flow and RTL has been
-routed: T12 (global route of the new placement) is a trial, and the
-`make signoff` run of commit da1ffe3 had routed the top with no violation
-(global route: setup -74.7 ps, hold -4.6 ps; detailed route, extracted:
-setup -88.1 ps, hold -3.9 ps, 74 slew pins; after the ECO stage -12.0 ps and
-+6.4 ps) and was in its final stage when this page was written; the layout picture and `runs/gsdf_top_final_timing.txt`
-are that run's final top (setup -12.0 ps, hold +6.5 ps, not signed off).
-The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
+`runs/signoff.csv`). The top's figures of the present RTL and flow come
+from the `make signoff` run of commit da1ffe3 on a clean clone: it routed
+the top with no violation (global route: setup -74.7 ps, hold -4.6 ps;
+detailed route, extracted: setup -88.1 ps, hold -3.9 ps, 74 slew pins;
+after the ECO stage -12.0 ps and +6.4 ps), and its whole `signoff` run of
+the top says SIGNOFF OPEN (excerpt `runs/signoff_gsdf_top.txt`, figures in
+`runs/signoff.csv`); the layout picture and `runs/gsdf_top_final_timing.txt`
+are that run's final top. The other top figures come from run T11 (RTL
+1de473f, the flow of commit c2eac69, own measures in `runs/measures/`), as
+the table names them. The bus plan in `runs/bus_plan.txt` and
+`doc/bus_plan.rst` is T10's. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
 `make ci` on the commit that carries this page.
 
 ## State
@@ -135,8 +134,12 @@ without a colon):
   violations; extracted, the routed top reads setup -88.1 ps, hold -3.9 ps
   and 74 pins over their slew limit. The ECO stage's two rounds (77.4 min)
   took that to setup -55.7 and then -12.0 ps (TNS -13.2 ps), hold +6.4 ps
-  (SS) and +7.1 ps (FF), no slew pin, 0 router violations; the final stage
-  and the top's sign-off were running when this page was written.
+  (SS) and +7.1 ps (FF), no slew pin, 0 router violations. Its whole
+  `signoff` run of the top: SIGNOFF OPEN, 26 checks pass; open are slack
+  (setup -12.3 ps on 3 endpoints), electrical (2 pins) and clocks (10
+  clock pins over 60 ps at TT, worst 164.1 ps), each a row of
+  `signoff/pending`. The run's checks after the sign-off were stopped by
+  this landing.
 - Setup lost to hold buffers: on this run's databases the worst paths carry
   hold buffers put in before the clocks were levelled again (13 on one tile
   SRAM's chip enable, which then has 111 ps of hold slack at FF), and the
