@@ -18,7 +18,7 @@ evaluate two spheres per cycle between them.
 | Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow (`make signoff` of da1ffe3, its two ECO rounds, whole `signoff` run): setup -12.3 ps (SS, 3 endpoints), hold passes, 2 slew pins, 10 clock pins over 60 ps at TT (worst 164.1 ps); SIGNOFF OPEN, 26 checks pass | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 (`runs/signoff_gsdf_top.txt`) |
 | Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
 | Partition budgets, one set for four places | flat timing in both modes | func: `op_last` 546.9 ps and `op_valid` 429.0 ps against 300 ps (`u_part3`; the merged control registers, placed apart since), result outputs' minimum -39.3 ps against -50 ps; shift: scan pins up to 2,330.6 ps against 3,000 ps; fails | T11 with P5, `make measure-flat` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and P6's final netlist: none; T11's final netlist: `scan_out` and one response bit, fixed since | `make fourstate-rtl`, `fourstate-netlist` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels, P6's final netlist and the final top of the `make signoff` run of da1ffe3: none (T11's final netlist: `scan_out` and one response bit, fixed since) | `make fourstate-rtl`, `fourstate-netlist` |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
 | Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T11 gatesim |
