@@ -309,6 +309,7 @@ foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} { lappend layers [$layer getName] }
 }
 set horizontal [lmap name $layers { expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL" ? $name : [continue]} }]
+set vertical [lmap name $layers { expr {[[$tech findLayer $name] getDirection] eq "VERTICAL" ? $name : [continue]} }]
 
 proc layer_lengths {nets} {
   set lengths [dict create]
@@ -496,22 +497,27 @@ foreach obstruction [$block getObstructions] {
   dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# a track is free when a minimum-width wire on it runs across the column
-# at minimum spacing from every blocking shape
+# a track is free when a minimum-width wire on it runs through the box in
+# the layer's direction at minimum spacing from every blocking shape; a
+# vertical layer is counted with x and y swapped
 proc free_tracks {name x0 y0 x1 y1} {
   set layer [[ord::get_db_tech] findLayer $name]
   set keep [expr {[$layer getSpacing] + [$layer getWidth] / 2.0}]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  if {$vertical} { lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1 }
   set blocked {}
   if {[dict exists $::shapes $name]} {
     foreach shape [dict get $::shapes $name] {
       lassign $shape sx0 sy0 sx1 sy1
+      if {$vertical} { lassign $shape sy0 sx0 sy1 sx1 }
       if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 + $keep <= $y0 || $sy0 - $keep >= $y1} continue
       lappend blocked [list [expr {$sy0 - $keep}] [expr {$sy1 + $keep}]]
     }
   }
   set tracks 0
   set free 0
-  foreach y [[[ord::get_db_block] findTrackGrid $layer] getGridY] {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  foreach y [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
     if {$y < $y0 || $y > $y1} continue
     incr tracks
     set clear 1
@@ -550,11 +556,44 @@ foreach inst $macros {
 set columns [lsort -integer -index 1 $columns]
 
 set runs {}
+set vertical_runs {}
 dict for {net list} $segments {
   foreach segment $list {
     lassign $segment layer sx0 sy0 sx1 sy1
     if {$layer in $horizontal && $sy0 == $sy1} { lappend runs [list $net $layer $sy0 [expr {min($sx0, $sx1)}] [expr {max($sx0, $sx1)}]] }
+    if {$layer in $vertical && $sx0 == $sx1} { lappend vertical_runs [list $layer $sx0 [expr {min($sy0, $sy1)}] [expr {max($sy0, $sy1)}]] }
   }
+}
+
+# horizontal wires in a box: their length by layer, and the nets that cross
+# its whole width on each layer, on any mix of layers ("all") and by bus
+proc crossings {x0 y0 x1 y1} {
+  set by_layer [dict create]
+  set by_net [dict create]
+  set used [dict create]
+  foreach layer $::horizontal { dict set used $layer 0 }
+  foreach run $::runs {
+    lassign $run net layer y a b
+    if {$y <= $y0 || $y >= $y1 || $b <= $x0 || $a >= $x1} continue
+    dict incr used $layer [expr {min($b, $x1) - max($a, $x0)}]
+    dict lappend by_layer [list $layer $net] [list $a $b]
+    dict lappend by_net $net [list $a $b]
+  }
+  set counts [dict create]
+  foreach layer $::horizontal {
+    set count 0
+    dict for {key intervals} $by_layer {
+      if {[lindex $key 0] eq $layer && [covers $intervals [expr {$x0 + $::margin}] [expr {$x1 - $::margin}]]} { incr count }
+    }
+    dict set counts $layer $count
+  }
+  set groups [dict create]
+  dict for {net intervals} $by_net {
+    if {![covers $intervals [expr {$x0 + $::margin}] [expr {$x1 - $::margin}]]} continue
+    dict incr groups [expr {[dict exists $::owner $net] ? [dict get $::owner $net] : "other"}]
+  }
+  dict set counts all [::tcl::mathop::+ 0 {*}[dict values $groups]]
+  return [list $used $counts $groups]
 }
 
 lappend out ""
@@ -567,37 +606,17 @@ foreach column $columns {
   lappend out ""
   lappend out [format "column %s, x %.1f to %.1f, y %.1f to %.1f um" [group_of $name] [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
   lappend out [format "  %-6s %8s %8s %8s %8s" layer crossing used free tracks]
-  set by_layer [dict create]
-  set by_net [dict create]
-  set used [dict create]
-  foreach layer $horizontal { dict set used $layer 0 }
-  foreach run $runs {
-    lassign $run net layer y a b
-    if {$y <= $y0 || $y >= $y1 || $b <= $x0 || $a >= $x1} continue
-    dict incr used $layer [expr {min($b, $x1) - max($a, $x0)}]
-    dict lappend by_layer [list $layer $net] [list $a $b]
-    dict lappend by_net $net [list $a $b]
-  }
+  lassign [crossings $x0 $y0 $x1 $y1] used counts groups
   set totals [list 0 0]
   foreach layer $horizontal {
-    set count 0
-    dict for {key intervals} $by_layer {
-      if {[lindex $key 0] eq $layer && [covers $intervals [expr {$x0 + $margin}] [expr {$x1 - $margin}]]} { incr count }
-    }
     lassign [free_tracks $layer $x0 $y0 $x1 $y1] tracks free
     set totals [list [expr {[lindex $totals 0] + $free}] [expr {[lindex $totals 1] + $tracks}]]
     set tracks_used [expr {round([dict get $used $layer] / double($x1 - $x0))}]
-    lappend out [format "  %-6s %8d %8d %8d %8d" $layer $count $tracks_used $free $tracks]
+    lappend out [format "  %-6s %8d %8d %8d %8d" $layer [dict get $counts $layer] $tracks_used $free $tracks]
   }
-  set groups [dict create]
-  dict for {net intervals} $by_net {
-    if {![covers $intervals [expr {$x0 + $margin}] [expr {$x1 - $margin}]]} continue
-    dict incr groups [expr {[dict exists $owner $net] ? [dict get $owner $net] : "other"}]
-  }
-  set total [::tcl::mathop::+ 0 {*}[dict values $groups]]
   set tracks_used [expr {round([::tcl::mathop::+ 0 {*}[dict values $used]] / double($x1 - $x0))}]
-  lappend out [format "  %-6s %8d %8d %8d %8d" all $total $tracks_used {*}$totals]
-  lappend out "  by bus: [join [lmap key [lsort [dict keys $groups]] { format "%s %d" $key [dict get $groups $key] }] {, }]"
+  lappend out [format "  %-6s %8d %8d %8d %8d" all [dict get $counts all] $tracks_used {*}$totals]
+  lappend out "  by bus:[join [lmap key [lsort [dict keys $groups]] { format " %s %d" $key [dict get $groups $key] }] ,]"
   if {!$routed} {
     set units [dict create Horizontal,over 0 Horizontal,below 0 Vertical,over 0 Vertical,below 0]
     foreach entry $overflows {
@@ -610,7 +629,78 @@ foreach column $columns {
   }
 }
 
+# channels: the gaps between neighbouring partitions and between the two
+# SRAMs of each facing pair, over the height that both boxes share
+proc add_channel {list name first second} {
+  upvar $list channels
+  set a [$first getBBox]
+  set b [$second getBBox]
+  if {[$a xMin] > [$b xMin]} { lassign [list $b $a] a b }
+  set y0 [expr {max([$a yMin], [$b yMin])}]
+  set y1 [expr {min([$a yMax], [$b yMax])}]
+  if {[$b xMin] > [$a xMax] && $y1 > $y0} { lappend channels [list $name [$a xMax] $y0 [$b xMin] $y1] }
+}
+
+set partitions {}
+set pairs [dict create]
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] getName] eq "gsdf_part"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  } elseif {[regexp {^u_tile_fill/g_slot\[(\d+)\]\.g_tile\[\d+\]} $name -> slot]} {
+    dict lappend pairs "tile slot $slot (between T[expr {2 * $slot}] and T[expr {2 * $slot + 1}])" $inst
+  } elseif {[regexp {^(u_pose_in|u_sph_tab)/} $name]} {
+    dict lappend pairs "pose and sphere table (between u_pose_in and u_sph_tab)" $inst
+  }
+}
+set channels {}
+set partitions [lsort -integer -index 0 $partitions]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  add_channel channels "between [[lindex $west 1] getName] and [[lindex $east 1] getName]" [lindex $west 1] [lindex $east 1]
+}
+set band {}
+dict for {name insts} $pairs {
+  if {[llength $insts] == 2} { add_channel band $name {*}$insts }
+}
+lappend channels {*}[lsort -integer -index 1 $band]
+if {![llength $channels]} {
+  puts stderr "bus plan: no channel between neighbouring partitions or facing SRAMs, no report written"
+  exit 1
+}
+
+lappend out ""
+lappend out "channels: tracks along each channel between partitions or facing SRAMs, and the wires across it"
+lappend out "(used: vertical wire length inside the channel over its length, in tracks; crossing: horizontal wires"
+lappend out "that cross the whole channel, by layer and on any mix of horizontal layers; a net of several buses"
+lappend out "counts under the first)"
+if {$margin} { lappend out "(global segments run between gcell centres, so a wire counts when it spans the channel less [format %.2f [microns $margin]] um at each side)" }
+foreach channel $channels {
+  lassign $channel name x0 y0 x1 y1
+  lappend out ""
+  lappend out [format "channel %s, x %.1f to %.1f, y %.1f to %.1f um" $name [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+  lappend out [format "  %-6s %8s %8s %8s" layer used free tracks]
+  set used [dict create]
+  foreach layer $vertical { dict set used $layer 0 }
+  foreach run $vertical_runs {
+    lassign $run layer x a b
+    if {$x <= $x0 || $x >= $x1 || $b <= $y0 || $a >= $y1} continue
+    dict incr used $layer [expr {min($b, $y1) - max($a, $y0)}]
+  }
+  set totals [list 0 0]
+  foreach layer $vertical {
+    lassign [free_tracks $layer $x0 $y0 $x1 $y1] tracks free
+    set totals [list [expr {[lindex $totals 0] + $free}] [expr {[lindex $totals 1] + $tracks}]]
+    set tracks_used [expr {round([dict get $used $layer] / double($y1 - $y0))}]
+    lappend out [format "  %-6s %8d %8d %8d" $layer $tracks_used $free $tracks]
+  }
+  set tracks_used [expr {round([::tcl::mathop::+ 0 {*}[dict values $used]] / double($y1 - $y0))}]
+  lappend out [format "  %-6s %8d %8d %8d" all $tracks_used {*}$totals]
+  lassign [crossings $x0 $y0 $x1 $y1] - counts groups
+  lappend out "  crossing: [join [lmap key [dict keys $counts] { format "%s %d" $key [dict get $counts $key] }] {, }]"
+  lappend out "  by bus:[join [lmap key [lsort [dict keys $groups]] { format " %s %d" $key [dict get $groups $key] }] ,]"
+}
+
 set stream [open $report w]
 puts $stream [join $out \n]
 close $stream
-puts "bus plan: [llength $buses] buses and [llength $columns] columns written to [shown $report]"
+puts "bus plan: [llength $buses] buses, [llength $columns] columns and [llength $channels] channels written to [shown $report]"
