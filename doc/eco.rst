@@ -1,11 +1,12 @@
 ECO stage
 =========
 
-``make eco`` is the flow's timing ECO on a routed database: the stage that is
-to fix the last violations of a routed run without routing it again. It is
-not yet part of ``make results``: on run T6 it improves setup, leaves the
-slew misses as they were, and its result has not been through fill, GDS and
-sign-off.
+``make eco`` is the flow's timing ECO on a routed database: the stage that
+fixes the last violations of a routed run without routing it again. On the
+top it is the stage ``top-eco`` of ``make signoff``, in up to
+``TOP_ECO_ROUNDS`` rounds (three), each on the last one's result, until one
+leaves no negative slack and no slew violation; ``top-final`` then fills and
+streams its database.
 
 ``make eco`` repairs timing on a routed database and routes
 again only the nets whose connections change. ``ECO_DESIGN`` names the
@@ -17,10 +18,11 @@ views, as its flow does. The ECO runs three OpenROAD sessions.
    and times both corners.
 2. Repair. The resizer works on the parasitics extracted in step 1; a net
    that it changes gets the placement estimate, while every other net keeps
-   its extracted values. The nets that fail the max slew check before the
-   repair, and their cells, are left alone (see below). The first repair runs
-   ``repair_design``, ``repair_timing -hold``, ``repair_timing -setup`` and
-   ``repair_timing -hold`` again, as ``ECO_REPAIR`` selects; the second hold
+   its extracted values. ``repair_design`` buffers by the wire values of the
+   tile channels (see below). The first repair runs
+   the clock step (below), ``repair_design``, ``repair_timing -hold``,
+   ``repair_timing -setup`` and ``repair_timing -hold`` again, as
+   ``ECO_REPAIR`` selects; the second hold
    pass undoes hold violations that the setup repair makes. Only new cells
    and cells resized to another layout are legalized; every other cell is
    locked in place. The changed nets are then global-routed, and a second
@@ -28,7 +30,9 @@ views, as its flow does. The ECO runs three OpenROAD sessions.
    the extraction of the unchanged nets to the global route's estimate of the
    changed ones. Setup repair runs in the first repair only: in the second,
    each cell it swaps moves a routed net onto the estimate, and on T6 its own
-   worst slack went from -29.3 to -38.4 ps.
+   worst slack went from -29.3 to -38.4 ps. The clock step, too, runs in the
+   first repair only, on the extraction: the global route's estimate of a
+   clock net is not what the route makes of it.
 3. Route. One incremental pass of the detailed router over the die routes the
    nets without wires. Up to ``ECO_ROUTE_PASSES`` repair passes then work where
    violations are left. The session places the fillers again, writes the
@@ -77,9 +81,60 @@ placement estimate gives that wire about 15.5 fF, the global route's estimate
 38.3 fF and 11 kOhm (831 ps of slew), and the new route came to 41.6 fF and
 9.2 kOhm. Even on the global route's estimate ``repair_design`` inserts no
 buffer there, as its buffering model uses the wire values of ``set_wire_rc``.
-The nets that already fail the slew check are therefore left alone, with
-their cells, since a threshold-voltage swap on a load moved the worst slew by
-0.3 ps. The ECO thus no longer repairs slew that failed before it.
+``repair_design`` therefore buffers by ``ECO_WIRE_RES`` and ``ECO_WIRE_CAP``
+(0.110 kOhm/um and 0.20 fF/um, the M2 and M3 wires of the tile channels on
+run T11's extraction), and the timing repairs by the platform's values. One
+round on T11 took the slew violations from 20 to 1.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off holds every register's clock pin to 60 ps of slew at TT. The clock
+step (``clock`` in ``ECO_REPAIR``) finds the clock pins of registers, SRAMs
+and clock gates over
+``ECO_CLOCK_SLEW`` ps at the slow corner (50 ps on the top) on the
+extraction. On each of their nets it groups the loads that lie more than
+``ECO_CLOCK_REACH`` um (15 um) from the driver, a load joining a group when
+it lies within that distance of one of the group's loads, and puts each
+group that holds a pin over the limit or an SRAM's clock pin behind a new
+``ECO_CLOCK_BUFFER`` (BUFx12) at the group's centre. The timing repairs that
+follow see the clock that it moves.
+
+On the routed top of the ``make signoff`` run of da1ffe3 sign-off read 10
+register clock pins over 60 ps at TT, the worst
+``u_win_bcast/read_data_beat[6]`` at 164.1 ps. The extraction shows the
+cause: the clock-tree step and its balance chains left a driver's registers
+close to it and some loads 30 to 90 um away. The last stage of four balance
+chains (a BUFx24) drives a register group and one or two SRAM clock pins at
+the band's north edge; one leaf buffer drives a register 60 um away
+(``u_win_bcast/root_slot``); and one control staging group sits 45 um from
+its leaf buffer. On that database the step found 54 pins over 50 ps at SS on
+9 nets and added 11 buffers.
+
+A trial of one round on that routed top, outside ``make signoff`` (4
+threads, the first version of the step, which looked at registers and SRAMs
+only), took the worst register clock pin from 169.9 to 43.8 ps at SS on the
+round's extraction; the clock gate ``u_tile_fill/g_slot[1].u_read_gate``,
+55 um from its leaf buffer, stayed at 71.2 ps, and clock gates are searched
+since. Setup at SS went from -88.1 to -47.9 ps (the round without the clock
+step and margins: -55.7 ps), hold to +5.4 ps at SS and +3.4 ps at FF, and one
+pin was left over its slew limit. 4,562 nets were routed again, and the
+router took 91 minutes. The worst setup path after it runs from
+``tile_tdata[41]`` through two hold buffers and the port buffer, which drives
+38.7 fF at 176.7 ps of slew, into the slot 1 write register: the repair had
+timed that changed net on the placement estimate. The top's ECO therefore
+runs up to three rounds.
+
+Margins
+~~~~~~~
+
+The top's ECO repairs setup to ``TOP_ECO_SETUP_MARGIN`` (15 ps) and hold to
+``TOP_ECO_HOLD_MARGIN`` (5 ps), and ``repair_design`` keeps
+``TOP_ECO_SLEW_MARGIN`` (10%) of each slew limit free. On the run of
+da1ffe3 the second round lost 12.3 ps between the repair's estimate and the
+extraction (+0.3 to -12.0 ps), and sign-off read two pins over their slew
+limit where the ECO had read 0.0 ps of slack (321.1 ps against 320 ps, and a
+partition input at 100 ps against 100 ps).
 
 Results
 ~~~~~~~

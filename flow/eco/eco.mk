@@ -12,13 +12,18 @@ ECO_ODB ?= build/$(ECO_DESIGN)/routed.odb
 ECO_SDC ?= constraints/$(ECO_DESIGN)_func.sdc
 ECO_OUT ?= build/eco/$(ECO_DESIGN)
 
-# repair steps and margins (ps); the router's repair passes after its incremental pass
+# repair steps and margins (ps, the slew margin in % of the limit); the router's repair
+# passes after its incremental pass; the clock step's limit (ps at the slow corner) and buffer
 ECO_REPAIR ?= design hold setup
 ECO_HOLD_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 0
 ECO_ROUTE_PASSES ?= 28
 ECO_WIRE_RES ?= 0.110
 ECO_WIRE_CAP ?= 0.20
+ECO_SLEW_MARGIN ?= 0
+ECO_CLOCK_SLEW ?= 50
+ECO_CLOCK_REACH ?= 15
+ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 ECO_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # the top reads the partition's abstract views, as its flow does
@@ -35,7 +40,8 @@ eco_session = timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -C $(ECO_FLOW_
   ECO_STEP=$(1) ECO_ODB=$(call eco_path,$(ECO_ODB)) ECO_SDC='$(call eco_path,$(ECO_SDC))' \
   ECO_OUT=$(call eco_path,$(ECO_OUT)) ECO_REPAIR='$(ECO_REPAIR)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
-  ECO_WIRE_RES=$(ECO_WIRE_RES) ECO_WIRE_CAP=$(ECO_WIRE_CAP) \
+  ECO_WIRE_RES=$(ECO_WIRE_RES) ECO_WIRE_CAP=$(ECO_WIRE_CAP) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
 
 .PHONY: eco eco-selftest

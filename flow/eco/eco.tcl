@@ -1,7 +1,10 @@
 # env: ECO_STEP (before, repair, then route), ECO_ODB (a routed database), ECO_SDC (constraint
-# files, read in order), ECO_OUT (output folder), ECO_REPAIR (any of design, hold and setup),
+# files, read in order), ECO_OUT (output folder), ECO_REPAIR (any of clock, design, hold and setup),
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_ROUTE_PASSES (repair passes of the router),
-# ECO_WIRE_RES and ECO_WIRE_CAP (kOhm/um and fF/um for the slew repair's buffering)
+# ECO_WIRE_RES and ECO_WIRE_CAP (kOhm/um and fF/um for the slew repair's buffering),
+# ECO_SLEW_MARGIN (% of each slew limit that the slew repair keeps free),
+# ECO_CLOCK_SLEW (ps at the slow corner), ECO_CLOCK_REACH (um) and ECO_CLOCK_BUFFER for
+# the clock step
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -228,6 +231,122 @@ proc legalize_and_strip {label} {
  [dict size $unrouted] nets changed in all, $stripped wires removed here"
 }
 
+# Clock pins of registers, macros and clock gates over ECO_CLOCK_SLEW ps at
+# the slow corner: the loads of their net that lie far from its driver get
+# clock buffers of their own. On the routed top of the make signoff run of
+# da1ffe3 (14 pins over 60 ps at SS; sign-off read 10 over its limit of 60 ps
+# at TT) the clock-tree step and the balance chains had left a driver's
+# registers close to it and some loads 30 to 90 um away: SRAM clock pins at
+# the band's edge behind the chains' last stage (u_win_bcast/read_data_beat[6]
+# at 167.7 ps at SS), a leaf's register 60 um off (u_win_bcast/root_slot, 80.9
+# ps), and a control staging register group 45 um from its leaf buffer (66.9
+# ps). Loads more than ECO_CLOCK_REACH um from the driver are grouped, a load
+# joining a group when it lies within ECO_CLOCK_REACH of one of its loads, and
+# each group that holds a pin over the limit or a macro's clock pin moves
+# behind a new buffer at its centre. The timing repairs after this step see
+# the clock that it moves
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+proc distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+proc slew_of {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc clock_slew {label} {
+  set limit $::env(ECO_CLOCK_SLEW)
+  set reach $::env(ECO_CLOCK_REACH)
+  # registers, macros and clock gates
+  set clock_pins {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  set over {}
+  foreach pin [dict values $clock_pins] {
+    set slew [slew_of $pin]
+    if {$slew <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend over [$net getName] $pin
+  }
+  set tag [string map {/ _} [file tail $::out]]_[string map {" " _} $label]
+  set buffers 0
+  set pins 0
+  dict for {name violators} $over {
+    set net [[sta::sta_to_db_pin [lindex $violators 0]] getNet]
+    set worst [tcl::mathfunc::max {*}[lmap pin $violators { slew_of $pin }]]
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      note "clock slew: $name has no cell driver, [llength $violators] pins left over $limit ps"
+      continue
+    }
+    set far {}
+    set timer_pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $violators 0]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq $driver || [distance $iterm $driver] <= $reach} continue
+      lappend far $iterm
+      dict set timer_pins $iterm $pin
+    }
+
+    # groups of far loads, each within reach of another of its group
+    set groups {}
+    while {[llength $far]} {
+      set group [list [lindex $far 0]]
+      set far [lrange $far 1 end]
+      for {set i 0} {$i < [llength $group]} {incr i} {
+        set rest {}
+        foreach iterm $far {
+          if {[distance $iterm [lindex $group $i]] <= $reach} { lappend group $iterm } else { lappend rest $iterm }
+        }
+        set far $rest
+      }
+      # a group moves if it holds a pin over the limit or a macro's clock pin
+      set moves 0
+      foreach iterm $group {
+        if {[[[$iterm getInst] getMaster] isBlock] || [dict get $timer_pins $iterm] in $violators} { set moves 1 }
+      }
+      if {$moves} { lappend groups $group }
+    }
+
+    if {![llength $groups]} {
+      note [format "clock slew: %s, %d pins over %s ps (worst %.1f ps), no such load beyond %s um: left" \
+        $name [llength $violators] $limit $worst $reach]
+      continue
+    }
+    set placed {}
+    foreach group $groups {
+      set xs [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]
+      set ys [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]
+      set x [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]]
+      set y [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+      # insert_buffer may append a number to the names given: the new net is
+      # the one that the group's loads are on now
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+        -load_pins [lmap iterm $group { dict get $timer_pins $iterm }] -location [list $x $y] \
+        -buffer_name "eco_clock_${tag}_$buffers" -net_name "eco_clock_${tag}_${buffers}_net"
+      set new_net [[lindex $group 0] getNet]
+      set new_driver [driver_iterm $new_net]
+      if {$new_net eq $net || $new_driver eq ""
+          || [[[$new_driver getInst] getMaster] getName] ne $::env(ECO_CLOCK_BUFFER)} {
+        error "clock slew: insert_buffer put no $::env(ECO_CLOCK_BUFFER) ahead of loads of $name"
+      }
+      $new_net setSigType CLOCK
+      lappend placed [format "%d loads at (%.1f, %.1f) um" [llength $group] $x $y]
+      incr buffers
+    }
+    incr pins [llength $violators]
+    set after [tcl::mathfunc::max {*}[lmap pin $violators { slew_of $pin }]]
+    note [format "clock slew: %s, %d pins over %s ps (worst %.1f ps); buffers for %s; worst %.1f ps\
+ after them on the resizer's estimate" $name [llength $violators] $limit $worst [join $placed {, }] $after]
+  }
+  note "clock slew: $pins clock pins over $limit ps on [dict size $over] nets, $buffers clock buffers added"
+}
+
 # The resizer buffers a net by the wire values of set_wire_rc. The routed
 # nets that fail the slew check run on M2 and M3 through the tile channels at
 # about 110 ohm/um and 0.2 fF/um (run T11's extraction), against the
@@ -236,9 +355,10 @@ proc legalize_and_strip {label} {
 # therefore takes the channels' values, and the timing repairs the platform's.
 proc repair {label steps} {
   global_route -start_incremental
+  if {"clock" in $steps} { clock_slew $label }
   if {"design" in $steps} {
     set_wire_rc -signal -resistance $::env(ECO_WIRE_RES) -capacitance $::env(ECO_WIRE_CAP)
-    repair_design
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
   if {"hold" in $steps} {
@@ -360,7 +480,7 @@ if {$step eq "repair"} {
     read_spef -corner $corner $out/eco_merged_$corner.spef
   }
   timing "before the second repair, nets without wires on the global route"
-  repair "second repair" [lsearch -all -inline -not $::env(ECO_REPAIR) setup]
+  repair "second repair" [lsearch -all -inline -not -regexp $::env(ECO_REPAIR) {^(setup|clock)$}]
   timing "after the second repair, its changed nets on the placement estimate"
   note "repair, legalization and global route took [expr {[clock seconds] - $start}] s"
   write_db $out/eco_repaired.odb

@@ -101,9 +101,19 @@ top-route: top-grt
 # -2.4 ps and the slew violations from 20 to 1.
 TOP_ECO_OUT ?= $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/eco
-TOP_ECO_REPAIR ?= design hold setup
+# The clock step buffers clock pins over 50 ps at SS (sign-off's
+# limit is 60 ps at TT). The setup margin is what the second round of the run
+# of da1ffe3 lost between the repair's estimate and the extraction (+0.3 to
+# -12.0 ps), and the slew margin covers the two pins that sign-off read over
+# their limit after it where the ECO read 0.0 ps of slew slack (321.1 ps
+# against 320 ps, and a partition input at 100 ps against 100 ps)
+TOP_ECO_REPAIR ?= clock design hold setup
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_ROUNDS ?= 2
+TOP_ECO_SETUP_MARGIN ?= 15
+TOP_ECO_SLEW_MARGIN ?= 10
+# Round 1 on that run lost 55.7 ps the same way, and a trial of it with the
+# clock step and these margins 62.9 ps (+15.0 to -47.9 ps): hence a third round
+TOP_ECO_ROUNDS ?= 3
 top-eco: top-route
 	rm -rf $(TOP_ECO_OUT) $(TOP_ECO_RESULTS)
 	database=$(TOP_RESULTS)/5_route.odb; \
@@ -111,7 +121,8 @@ top-eco: top-route
 	  $(MAKE) --no-print-directory -f $(TOP_REPO)/flow/eco/eco.mk eco ECO_DESIGN=gsdf_top \
 	    ECO_ODB=$$database ECO_OUT=$(TOP_ECO_OUT)/round$$round ECO_THREADS=$(TOP_THREADS) \
 	    ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_REPAIR='$(TOP_ECO_REPAIR)' \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) || exit 1; \
 	  database=$(TOP_ECO_OUT)/round$$round/eco.odb; \
 	  if [ -e $(TOP_ECO_OUT)/round$$round/eco_clean ]; then break; fi; \
 	done; \
