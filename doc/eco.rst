@@ -46,7 +46,14 @@ nets and whose place is unchanged leaves its nets alone.
 
 The ECO fails when the router leaves a violation, when a net stays open, or
 when the worst slack of a corner, or of the max slew checks, is negative and
-worse than before.
+worse than before: before the round, or before the first round that
+``ECO_BASELINE`` names. ``ECO_ALLOW_WORSE=1`` lets a worse slack through
+with a note. The top's rounds all compare with the routed top before the
+first round, and every round but the last may end worse than it, since the
+next round starts from its result: in the ``make signoff`` run of d0e6fee
+(brought forward to f1b690f before its ECO stage) the first round took setup
+at SS from -30.8 to -41.4 ps and hold at FF from +4.1 to -0.7 ps, and its
+verdict stopped the stage.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,6 +189,8 @@ Self-test
 constraint file; both must fail with "eco could not run". The ECO's own
 verdict was seen to fail on a real result: the second run of ECO on T6 ended
 with ``FAIL worst slack max slew from -171.0 to -436.2 ps`` (the first
-version of the repair step). The exits for
-router violations left, an open net and a worse corner have not been seen to
-fire.
+version of the repair step), and the first round of the ``make signoff``
+run of f1b690f with ``FAIL worst slack slow max from -30.8 to -41.4 ps;
+worst slack fast min from 4.1 to -0.7 ps``. The exits for router violations
+left and an open net have not been seen to fire, nor has
+``ECO_ALLOW_WORSE`` run.

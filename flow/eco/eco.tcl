@@ -4,7 +4,7 @@
 # ECO_WIRE_RES and ECO_WIRE_CAP (kOhm/um and fF/um for the slew repair's buffering),
 # ECO_SLEW_MARGIN (% of each slew limit that the slew repair keeps free),
 # ECO_CLOCK_SLEW (ps at the slow corner), ECO_CLOCK_REACH (um) and ECO_CLOCK_BUFFER for
-# the clock step
+# the clock step, ECO_BASELINE and ECO_ALLOW_WORSE for the verdict (below)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -531,15 +531,32 @@ note "nets routed again: [expr {$rerouted + $new}] ($new new, $rerouted changed)
 note [format "wire length after: %.1f um (%+.1f um)" $length_after [expr {$length_after - $length_before}]]
 
 # verdict: a violation the router left, an open net, or a corner or the max
-# slew checks failing by more than before
+# slew checks failing by more than before: before this round, or before the
+# first round that ECO_BASELINE names (its eco_before.tcl). A round that
+# ECO_ALLOW_WORSE lets through may fail by more, since a later round repairs
+# its result: on the top of the make signoff run of d0e6fee the first round
+# went from -30.8 to -41.4 ps at SS, as its repair timed the nets it changed on
+# the placement estimate
+set baseline $slacks_before
+if {[env_var_exists_and_non_empty ECO_BASELINE]} {
+  set channel [open $::env(ECO_BASELINE)]
+  set baseline [lindex [gets $channel] 2]
+  close $channel
+}
 set failures {}
 if {$violations > 0} { lappend failures "$violations routing violations" }
 if {$open} { lappend failures "nets left open" }
+set worse {}
 dict for {key after} $slacks_after {
-  set before [dict get $slacks_before $key]
+  set before [dict get $baseline $key]
   if {$after < 0 && $after < $before - 0.05e-12} {
-    lappend failures "worst slack $key from [ps $before] to [ps $after] ps"
+    lappend worse "worst slack $key from [ps $before] to [ps $after] ps"
   }
+}
+if {[llength $worse] && [env_var_equals ECO_ALLOW_WORSE 1]} {
+  note "worse than before, let through for a later round: [join $worse {; }]"
+} else {
+  lappend failures {*}$worse
 }
 if {[llength $failures]} {
   note "FAIL [join $failures {; }]"

@@ -98,7 +98,9 @@ top-route: top-grt
 # the dependency chain, which would rebuild the flow in that variant
 # Each round repairs the last one's result, until one leaves no negative slack
 # and no slew violation: on run T11 one round took setup at SS from -35.2 to
-# -2.4 ps and the slew violations from 20 to 1.
+# -2.4 ps and the slew violations from 20 to 1. Each round's verdict compares
+# with the routed top before the first round, and a round before the last may
+# end worse than that, since the next one starts from it.
 TOP_ECO_OUT ?= $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/eco
 # The clock step buffers clock pins over 50 ps at SS (sign-off's
@@ -122,7 +124,8 @@ top-eco: top-route
 	    ECO_ODB=$$database ECO_OUT=$(TOP_ECO_OUT)/round$$round ECO_THREADS=$(TOP_THREADS) \
 	    ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) || exit 1; \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BASELINE=$(TOP_ECO_OUT)/round1/eco_before.tcl \
+	    ECO_ALLOW_WORSE=$$([ $$round -lt $(TOP_ECO_ROUNDS) ] && echo 1 || echo 0) || exit 1; \
 	  database=$(TOP_ECO_OUT)/round$$round/eco.odb; \
 	  if [ -e $(TOP_ECO_OUT)/round$$round/eco_clean ]; then break; fi; \
 	done; \
