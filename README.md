@@ -15,41 +15,43 @@ evaluate two spheres per cycle between them.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6 |
-| Core clock, top | as above | setup -34.9 ps (SS, 6 endpoints), hold -11.1 ps (SS, 1 endpoint) and -0.1 ps (FF); SIGNOFF OPEN. After one ECO round: setup -2.4 ps (SS, 2 endpoints), hold +5.2 ps. Present RTL and flow (`make signoff` of da1ffe3, its two ECO rounds, whole `signoff` run): setup -12.3 ps (SS, 3 endpoints), hold passes, 2 slew pins, 10 clock pins over 60 ps at TT (worst 164.1 ps); SIGNOFF OPEN, 26 checks pass | T11; T11 ECO (slack, clocks and electrical only); `make signoff` of da1ffe3 (`runs/signoff_gsdf_top.txt`) |
-| Core clock, flat across the levels | as above | setup -34.9 ps (SS), hold -11.1 ps (SS) and -0.1 ps (FF); fails | T11, `make measure-flat` |
-| Partition budgets, one set for four places | flat timing in both modes | func: `op_last` 546.9 ps and `op_valid` 429.0 ps against 300 ps (`u_part3`; the merged control registers, placed apart since), result outputs' minimum -39.3 ps against -50 ps; shift: scan pins up to 2,330.6 ps against 3,000 ps; fails | T11 with P5, `make measure-flat` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels, P6's final netlist and the final top of the `make signoff` run of da1ffe3: none (T11's final netlist: `scan_out` and one response bit, fixed since) | `make fourstate-rtl`, `fourstate-netlist` |
+| Core clock, top | as above | T13: setup -0.9 ps (SS, 1 endpoint, `tile_tdata[81]` into a slot 1 write register), hold passes, no slew or clock-slew pin over its limit; SIGNOFF FAIL, 26 checks pass: slack open, and electrical and clocks failing only on their stale `signoff/pending` rows (removed since); not one `make signoff` run. Before, on the `make signoff` run of da1ffe3: setup -12.3 ps, 2 slew pins, 10 clock pins over 60 ps at TT | T13 (`runs/signoff_gsdf_top.txt`); da1ffe3 run |
+| Core clock, flat across the levels | as above | func: setup -0.9 ps (SS), hold +7.0 ps (SS) and +3.8 ps (FF); shift passes; fails on the setup miss | T13, `make measures` |
+| Partition budgets, one set for four places | flat timing in both modes | func at SS: window inputs up to 331.5 ps (`u_part1/win_data[64]`, 21 ports of three partitions), two configuration inputs at 321.5 ps and one result output at 309.1 ps against 300 ps; shift and FF pass; fails (T11: `op_last` 546.9 ps, placed apart since) | T13 with P6, `make measures` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels, P6's final netlist and T13's final top: none | `make fourstate-rtl`, `fourstate-netlist` |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T11 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T11 gatesim |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T13 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T13 gatesim |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,150 final | P6 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,794 at synthesis; 34,317 final with the trees, repeaters and hold buffers | T11 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,622 final with the trees, repeaters and hold buffers | T13 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P6, `make measure-utilization` |
 | Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | P6, T11 |
 | Channels between partitions | at most 12 um | 12.000 um, three channels | T11, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 13.1% | P6, T11 ECO, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, T11 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 41.6 ps | P6, T11 |
+| SLVT share | at most 35% per level | partition 31.0%, top 14.7% | P6, T13, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, T13 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 36.9 ps | P6, T13 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
 | CI time | about 20 minutes | 504 s, 13 of 13 steps | `make ci` on a clean clone of facc633, 4 cores, beside a top run |
 
 The partition's layout figures come from run P6, the partition stages of
-`make signoff` on a clean clone of commit 3fc259b, signed off again at
-172383b (excerpt `runs/signoff_gsdf_part.txt`, figures in
-`runs/signoff.csv`). The top's figures of the present RTL and flow come
-from the `make signoff` run of commit da1ffe3 on a clean clone: it routed
-the top with no violation (global route: setup -74.7 ps, hold -4.6 ps;
-detailed route, extracted: setup -88.1 ps, hold -3.9 ps, 74 slew pins;
-after the ECO stage -12.0 ps and +6.4 ps), and its whole `signoff` run of
-the top says SIGNOFF OPEN (excerpt `runs/signoff_gsdf_top.txt`, figures in
-`runs/signoff.csv`); the layout picture and `runs/gsdf_top_final_timing.txt`
-are that run's final top. The other top figures come from run T11 (RTL
-1de473f, the flow of commit c2eac69, own measures in `runs/measures/`), as
-the table names them. The bus plan in `runs/bus_plan.txt` and
-`doc/bus_plan.rst` is T10's. The records are in `runs/runs.rst`. The bench, coverage and mutant figures were measured by
-`make ci` on the commit that carries this page.
+`make signoff` on a clean clone of commit 3fc259b, signed off again in the
+run below (SIGNOFF PASS; excerpt `runs/signoff_gsdf_part.txt`, figures in
+`runs/signoff.csv`). The top's figures come from run T13: `make signoff` on
+a clean clone of d0e6fee, brought forward to f1b690f during its detailed
+route (the commits between change the ECO stage, the bus plan and documents
+only), took the top through its global route, detailed route and the ECO
+stage's first round, whose verdict then stopped it; the ECO's rounds 2 and
+3, the final stage, the whole `signoff` run of the top and the project's
+own checks were then run by hand on that run's databases with the stages'
+own commands (`runs/runs.rst`, sections "make signoff of d0e6fee and
+f1b690f" and "T13"). T13 is therefore not one `make signoff` run, and the
+top is not signed off. The layout picture and `runs/gsdf_top_final_timing.txt`
+are T13's final top (ECO round 2). Other top figures come from run T11 (RTL
+1de473f), as the table names them. The records are in `runs/runs.rst`. The
+bench, coverage and mutant figures were measured by `make ci` on the commit
+that carries this page.
 
 ## State
 
@@ -113,59 +115,39 @@ Closed:
 
 Open (each miss is a row of `signoff/pending`; the project's own under keys
 without a colon):
-- The top is not signed off. The last whole `signoff` run of the top is
-  T11's (setup -34.9 ps, hold -11.1 ps, 19 slew pins, one clock pin at
-  99.4 ps). One ECO round on T11 took setup to -2.4 ps and hold to +5.2 ps,
-  and left one pin 0.9 ps over its slew limit and the clock pin as it was;
-  no top of the present RTL and flow has been routed yet.
-- The `make signoff` run on a clean clone (8 threads) has finished and
-  signed off the partition (P6). Its first top placement (commit 172383b)
-  converged further than T12's and spread the band's cells and the placer's
-  timing-driven buffers (repair after placement -259.6 ps, against no
-  violation on T12); the top's global placement now stops at 20% overflow,
-  which gave +2.9 ps on the same input (commit 3e540a4, `runs/runs.rst`).
-  Twice its global-route step stopped in the second levelling of the clocks
-  ("invalid command name NULL"): the second call made buffers under the
-  first call's names, which odb refuses. The calls are named apart since
-  da1ffe3, and on that commit the step ran through in 80.4 min: no overflow,
-  setup +0.03 ps after the last setup repair and -74.7 ps once its 539 hold
-  buffers were routed, hold -4.6 ps, 6,185 hold buffers in the database
-  (3,707 from the clock-tree step). The detailed route took 51.7 min to 0
-  violations; extracted, the routed top reads setup -88.1 ps, hold -3.9 ps
-  and 74 pins over their slew limit. The ECO stage's two rounds (77.4 min)
-  took that to setup -55.7 and then -12.0 ps (TNS -13.2 ps), hold +6.4 ps
-  (SS) and +7.1 ps (FF), no slew pin, 0 router violations. Its whole
-  `signoff` run of the top: SIGNOFF OPEN, 26 checks pass; open are slack
-  (setup -12.3 ps on 3 endpoints), electrical (2 pins) and clocks (10
-  clock pins over 60 ps at TT, worst 164.1 ps), each a row of
-  `signoff/pending`. The run's checks after the sign-off were stopped by
-  this landing.
-- Setup lost to hold buffers: on this run's databases the worst paths carry
-  hold buffers put in before the clocks were levelled again (13 on one tile
-  SRAM's chip enable, which then has 111 ps of hold slack at FF), and the
-  tile write gate's registers are clocked 84 ps before the reference
-  register of the port budgets on a route made again in a session of its
-  own. The global-route step now repairs setup once more after the last
-  hold repair's buffers are routed: on the same clock-tree database the
-  step then ends at +0.04 ps instead of -74.7 ps (trial A, not routed).
-- The clocks on the route: extracted, the routed top's registers sit 34 ps
-  earlier than the global route's estimate put them, unevenly by gate, and
-  the partitions are clocked 24 to 52 ps late against them; about 450 ps of
-  unshared clock path on each side of a path between branches costs some
-  45 ps of derating. Not changed yet (closure items 5 and 6).
-- Trial T12 (the stations' control registers and the reduction levels placed
-  with their stations) reached -29.1 ps of setup on the global route after
-  the last repair; the whole-design route moved the clocks, which the
-  global-route step now levels and balances again (not yet run).
-- The clock slew of the balance chains (item 5 of the closure plan) and the
-  insertion delay (item 6): measured by group (`make measure-insertion`,
-  integration notes), not changed. The top's registers sit at about 493 ps
-  at SS; T12's hold repair needed 540 and 515 buffers, against 1,498 and
-  149 on T10 and T11.
-- Flat timing and the partition budgets (T11): `op_last` and `op_valid` of
-  `u_part3` over 300 ps, the setup and hold misses of the top.
-- The bus plan is T10's; the views, the integration notes' figures and the
-  bus plan are to be made again from the signed-off run.
+- The top is not signed off. The last `make signoff` (clean clone of
+  d0e6fee, brought forward to f1b690f before its ECO stage; `runs/runs.rst`,
+  section "make signoff of d0e6fee and f1b690f") routed the top with no
+  violation (global route +0.04 ps after its last setup repair; extracted
+  route: setup -30.8 ps, hold -3.9 ps, 66 slew pins), and its ECO stage
+  stopped after round 1 (setup -41.4 ps at SS, hold -0.7 ps at FF), whose
+  verdict then failed any result worse than the round's input. The verdict
+  now lets rounds before the last end worse (d511ba1); a `make signoff` on
+  that commit redoes the ECO stage and everything after it.
+- T13 (the run above, finished by hand): round 2 of the ECO took setup to
+  -0.7 ps and hold to +7.0 ps (SS) and +2.5 ps (FF), with no slew pin and
+  no clock pin over 50 ps at SS; on that database the whole `signoff` run
+  of the top leaves only slack open (setup -0.88 ps on one endpoint), and
+  the top's scan flush, the four-state check and the netlist simulation
+  pass. Round 3 was still routing at the landing.
+- Setup at the tile ports: every failing endpoint after round 1 is
+  `tile_tdata` into the slot 1 write registers, whose clock gate clocks
+  them 88 ps before the register that the port budgets count from, and
+  whose port paths carry hold buffers (one HB4xp67 of 112 to 126 ps each)
+  ahead of a port buffer driving 38.6 fF into the slot's channel. A clock
+  levelling on the extraction in the ECO stage (the levelling of the
+  global-route step, run again on the route) is the candidate; not written.
+- The ECO's repair times the nets it changes on the placement estimate, and
+  the route then loses 50 to 60 ps of setup in a first round and about 12 ps
+  in a second; the setup margin of 15 ps covers the second only.
+- Flat timing and the partition budgets: the flat row of `signoff/pending`
+  still gives T11's figures; the measures of the present flow have not run
+  on a final top.
+- Issue of the hand-off: the bus plan document is now generated by `make
+  bus-plan` with the channels' tracks, but `doc/bus_plan.rst` and
+  `runs/bus_plan.txt` are still T10's; the views, the integration notes'
+  figures and the netlist simulation figures are to be made again from a
+  signed-off run.
 
 ## Layout of the repository
 
@@ -175,8 +157,8 @@ without a colon):
 | `doc/interface.rst` | ports, streams, control registers and what happens where requests meet |
 | `doc/design_review.rst` | the review findings with their fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
-| `doc/bus_plan.rst` | the bus plan draft: stations, layers, repeaters and stage slack of each bus |
-| `doc/eco.rst` | the timing ECO stage on a routed database and its trial on run T6 |
+| `doc/bus_plan.rst` | the bus plan, generated by `make bus-plan`: stations, layers, repeaters and stage slack of each bus, the tracks across each SRAM column and channel |
+| `doc/eco.rst` | the timing ECO stage on a routed database: its steps, the clock step, margins and trials |
 | `doc/rebuild.rst` | `make signoff`: its stages, what it compares and how to force a stage |
 | `rtl/` | Verilog: `part/` the partition, `top/` the top level, `common/` SRAM and clock-gate wrappers |
 | `model/` | bit-exact Python model and the generators of the bench vectors |
@@ -202,7 +184,8 @@ The test command of every landing is
 
 It runs the model's self-check, checks that the committed vectors are what
 the generators write, runs `signoff` on both levels for the lock, design,
-bench, coverage and mutants, runs the four-state check of both levels' RTL,
+bench, coverage and mutants, runs the four-state check of both levels' RTL
+and the bus plan document generator's failing cases,
 takes the partition through global placement with the placement checks in
 both modes (and their four failing cases), runs the scan flush on that
 netlist and on a copy with a cut chain (which must fail), builds the
@@ -219,8 +202,8 @@ check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
 is not run again (`doc/rebuild.rst`). Its stages took, on 8 threads
 (`build/signoff_run/summary.txt` of the runs on clean clones of 3fc259b,
-3e540a4 and da1ffe3; the ECO round from its files' times; the top's final
-stage and checks from T11, since this flow has not reached them yet):
+3e540a4, da1ffe3 and T13's d0e6fee; T13's ECO rounds 2 and 3, final stage
+and `signoff-top` run by hand with the stages' commands, beside other jobs):
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
@@ -228,10 +211,10 @@ stage and checks from T11, since this flow has not reached them yet):
 | `part-floorplan` | 1.2 min | `top-floorplan` | 1.5 min |
 | `part-place` | 24.2 min | `top-place` | 9.1 min |
 | `part-cts` | 1.3 min | `top-cts` | 3.7 min |
-| `part-route` | 15.4 min | `top-grt` | 80.4 min (89.3 with the setup repair of facc633, trial A) |
-| `part-final` | 2.3 min | `top-route` | 52.0 min |
-| `signoff-part` | 4.1 min | `top-eco` | 45 min a round, up to two |
-| `top-abstract` | 1.0 min | `top-final`, `signoff-top` | about 6 and 16 min (T11) |
+| `part-route` | 15.4 min | `top-grt` | 96.4 min (T13) |
+| `part-final` | 2.3 min | `top-route` | 66.6 min (T13) |
+| `signoff-part` | 4.9 min (T13) | `top-eco` | rounds of 64.2 and 40 min (T13), up to three |
+| `top-abstract` | 1.0 min | `top-final`, `signoff-top` | 4.9 min and 27 min (T13) |
 
 Other targets:
 
@@ -250,7 +233,7 @@ Other targets:
 | `make measures`, `measure-selftest` | the project's own measures in `runs/measures/` (flat timing and partition budgets in both modes, clock arrival, insertion delay, utilization, channels, SLVT), and their failing bad inputs |
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
-| `make bus-plan` | the bus plan figures in `runs/bus_plan.txt`, after its generator's self-check |
+| `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
 | `make views`, `views-selftest` | the hand-off views in `build/views/` and their listing in `runs/views.txt`, and their failing bad inputs |
 | `make signoff` (alias `make results`), `signoff-plan`, `stage-selftest` | every result above, in order, from the committed files; what it would redo and why; the self-test of its stage decisions |
 
