@@ -99,8 +99,9 @@ report does not exist yet or has not passed.
      - done: the global routes of runs T5, T6, T10 and T11 have no overflow,
        after the stations, the operand root and the tile slots' registers
        were placed by hand and M4 to M7 were reserved for the band's buses
-       (3,444 units in T4, about 15,000 in T1); the bus plan draft of T10
-       finds no SRAM column that carries more wires than it has free tracks
+       (3,444 units in T4, about 15,000 in T1); the bus plan of T13 finds
+       no SRAM column that carries more crossing or used tracks than it has
+       free tracks
    * - DR-9
      - a result buffer per group in flight brings the top to 14,000 to
        16,000 cells against 13,000
