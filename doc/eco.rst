@@ -4,7 +4,7 @@ ECO stage
 ``make eco`` is the flow's timing ECO on a routed database: the stage that
 fixes the last violations of a routed run without routing it again. On the
 top it is the stage ``top-eco`` of ``make signoff``, in up to
-``TOP_ECO_ROUNDS`` rounds (three), each on the last one's result, until one
+``TOP_ECO_ROUNDS`` rounds (four), each on the last one's result, until one
 leaves no negative slack and no slew violation; ``top-final`` then fills and
 streams its database.
 
@@ -130,7 +130,9 @@ router took 91 minutes. The worst setup path after it runs from
 ``tile_tdata[41]`` through two hold buffers and the port buffer, which drives
 38.7 fF at 176.7 ps of slew, into the slot 1 write register: the repair had
 timed that changed net on the placement estimate. The top's ECO therefore
-runs up to three rounds.
+runs up to three rounds, and since run T13 four: there rounds 1 to 3 gave
+-41.4, -0.7 and +11.0 ps of setup at SS, and round 3 left one pin 0.9 ps
+over its slew limit.
 
 Margins
 ~~~~~~~

@@ -114,8 +114,10 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 15
 TOP_ECO_SLEW_MARGIN ?= 10
 # Round 1 on that run lost 55.7 ps the same way, and a trial of it with the
-# clock step and these margins 62.9 ps (+15.0 to -47.9 ps): hence a third round
-TOP_ECO_ROUNDS ?= 3
+# clock step and these margins 62.9 ps (+15.0 to -47.9 ps). On run T13 rounds
+# 1 to 3 gave -41.4, -0.7 and +11.0 ps at SS, and round 3 left one pin 0.9 ps
+# over its slew limit: hence a fourth round
+TOP_ECO_ROUNDS ?= 4
 top-eco: top-route
 	rm -rf $(TOP_ECO_OUT) $(TOP_ECO_RESULTS)
 	database=$(TOP_RESULTS)/5_route.odb; \

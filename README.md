@@ -102,7 +102,7 @@ Closed:
   delay by group; the hand-off views (`make views`) with their self-test.
 - `make signoff` (alias `make results`): every stage and check in one run,
   a stage redone only when its inputs' content changes (`doc/rebuild.rst`,
-  `make stage-selftest`); the top's ECO stage is part of it, in up to two
+  `make stage-selftest`); the top's ECO stage is part of it, in up to four
   rounds (`make top-eco`), and the top's global and detailed routes are
   stages of their own.
 - CI through global placement of the partition, with the placement checks
@@ -129,7 +129,10 @@ without a colon):
   no clock pin over 50 ps at SS; on that database the whole `signoff` run
   of the top leaves only slack open (setup -0.88 ps on one endpoint), and
   the top's scan flush, the four-state check and the netlist simulation
-  pass. Round 3 was still routing at the landing.
+  pass. Round 3, by hand on round 2's database, gave setup +11.0 ps at SS,
+  hold +6.3 ps (SS) and +2.0 ps (FF), and one pin 0.9 ps over its slew
+  limit (on the ECO's own extraction; no final stage or sign-off run read
+  it). The stage now runs up to four rounds.
 - Setup at the tile ports: every failing endpoint after round 1 is
   `tile_tdata` into the slot 1 write registers, whose clock gate clocks
   them 88 ps before the register that the port budgets count from, and
@@ -216,7 +219,7 @@ and `signoff-top` run by hand with the stages' commands, beside other jobs):
 | `part-cts` | 1.3 min | `top-cts` | 3.7 min |
 | `part-route` | 15.4 min | `top-grt` | 96.4 min (T13) |
 | `part-final` | 2.3 min | `top-route` | 66.6 min (T13) |
-| `signoff-part` | 4.9 min (T13) | `top-eco` | rounds of 64.2 and 40 min (T13), up to three |
+| `signoff-part` | 4.9 min (T13) | `top-eco` | rounds of 64.2, 40 and 53 min (T13, the third beside other jobs), up to four |
 | `top-abstract` | 1.0 min | `top-final`, `signoff-top` | 4.9 min and 27 min (T13) |
 
 Other targets:
