@@ -33,7 +33,7 @@ evaluate two spheres per cycle between them.
 | Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 36.9 ps | P6, T13 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
-| CI time | about 20 minutes | 504 s, 13 of 13 steps | `make ci` on a clean clone of facc633, 4 cores, beside a top run |
+| CI time | about 20 minutes | 626 s, 14 of 14 steps | `make ci` on a clean clone of 84ea218, 4 cores, beside a top ECO round |
 
 The partition's layout figures come from run P6, the partition stages of
 `make signoff` on a clean clone of commit 3fc259b, signed off again in the
@@ -198,8 +198,8 @@ netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
 side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of facc633 with `CI_CORES=4` beside a top run it passed 13 of
-13 steps in 504 s. It writes the partition abstract into `build/`, so run it in
+clean clone of 84ea218 with `CI_CORES=4` beside a top ECO round it passed
+14 of 14 steps in 626 s. It writes the partition abstract into `build/`, so run it in
 a clean clone, not in a tree whose `build/` holds a final partition.
 
 `make signoff` rebuilds every result from the committed files, both levels
