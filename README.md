@@ -36,8 +36,8 @@ evaluate two spheres per cycle between them.
 | CI time | about 20 minutes | 626 s, 14 of 14 steps | `make ci` on a clean clone of 84ea218, 4 cores, beside a top ECO round |
 
 The partition's layout figures come from run P6, the partition stages of
-`make signoff` on a clean clone of commit 3fc259b, signed off again in the
-run below (SIGNOFF PASS; excerpt `runs/signoff_gsdf_part.txt`, figures in
+`make signoff` on a clean clone of commit 3fc259b, signed off again in
+run T13 (SIGNOFF PASS; excerpt `runs/signoff_gsdf_part.txt`, figures in
 `runs/signoff.csv`). The top's figures come from run T13: `make signoff` on
 a clean clone of d0e6fee, brought forward to f1b690f during its detailed
 route (the commits between change the ECO stage, the bus plan and documents
