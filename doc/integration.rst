@@ -6,15 +6,24 @@ kinematics unit (west), the optimizer (east) and the memory fabric (north).
 Ports and registers are specified in the Graftonite-SDF interface; formats,
 latencies, floorplan, clocks and test in the Graftonite-SDF specification.
 
-Every figure below comes from the final databases of run T11 (top) and run
-P5 (partition), described in the run record (Runs, sections T11 and P5),
-unless its paragraph names another source. T11's whole sign-off run says
-SIGNOFF OPEN: the block is not signed off, and section Open items lists
-what is still open. The views, pin tables and view figures were made by
-``make views`` and ``make views-pins`` on those databases; they will be made
-again from the databases of the signed-off run. ``runs/views.txt`` now lists
-the views that ``make views`` built from the final top of run T13, which is
-not signed off either; the figures below were not taken from it.
+Every figure below comes from the final databases of run R1 (top) and run
+P6 (partition), described in the run record (Runs, sections P6, T13 and
+"R1: the release run, make signoff of 033f72c"), unless its paragraph names
+another source. P6 is the partition that ``make signoff`` built on a clean
+clone of commit 3fc259b. R1 is the ``make signoff`` run of commit 033f72c.
+Its stages up to the top's final stage had unchanged inputs and were
+skipped by their stamps: the partition's stages are P6's, the top's up to
+its detailed route are T13's, and the top's ECO stage and final stage were
+built by the ``make signoff`` run of dd22d69 in the same clone, whose ECO
+stage ran four rounds from the routed top. R1 then ran the whole sign-off
+run of each level and the project's own checks. The partition's sign-off
+run, on P6's databases, says SIGNOFF PASS, as it did in P6. The top's says
+SIGNOFF PASS with 29 checks passing: setup passes by +14.9 ps at SS and
+hold by +2.3 ps at FF. Of the run's 35 stages one fails, ``measures``, on
+the flat check of the partition's port budgets, so ``make signoff`` ends
+with an error; section Open items lists that and what else is open. The
+views were made by ``make views`` in R1 and ``runs/views.txt`` lists them;
+the pin tables are those that ``make views-pins`` gives on them.
 
 Hand-off views
 --------------
@@ -337,7 +346,7 @@ so that every rising edge of ``ctrl_clk`` coincides with one of
 ``core_clk``. The block has no synchronizers between the two and times every
 path between them as a synchronous path. Inside the block the ``ctrl_clk``
 registers are levelled to the ``core_clk`` registers: in the flat measure of
-T11 at SS their mean arrival is 529.3 ps against 496.1 ps
+R1 at SS their mean arrival is 537.9 ps against 512.3 ps
 (``runs/measures/clock-ss.txt``). The constraints give both clock ports an
 ideal edge at time 0, so any skew between the two pins at the boundary, and
 any jitter, comes out of the 28 ps setup and 10 ps hold uncertainty of the
@@ -345,8 +354,9 @@ constraints.
 
 Each port is timed against one clock: the AXI4-Lite ports against
 ``ctrl_clk`` and every other port against ``core_clk`` (section Top-level
-port budgets). The clock pins load the chip's clock net with 8.4 fF
-(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views give.
+port budgets). The clock pins load the chip's clock net with 14.8 fF
+(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views of R1
+give.
 
 ``rst_n`` is active low and synchronous to ``core_clk``; both its edges are
 timed against ``core_clk`` with the 375 ps input budget. It must be low for
@@ -406,10 +416,11 @@ delay). The budgets are those of ``constraints/gsdf_top_func.sdc``:
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that
 every output drives 10 fF. The timing views time each input at 100 ps of
 slew and carry 100 ps as each input's slew limit (section Timing views).
-At SS the inputs load their drivers with 0.6 to 30.3 fF, 3.2 fF on average;
-the largest loads are on ``traj_in`` (up to 30.3 fF), ``scan_in`` (up to
-21.2 fF), ``pose_data`` and ``pose_tag`` (up to 14.2 fF) and ``pose_valid``
-(10.8 fF), whose pins are joined to their port buffers by long wires.
+In R1's SS view the inputs load their drivers with 0.6 to 37.3 fF, 3.8 fF
+on average. The largest loads are on ``traj_in`` (up to 37.3 fF),
+``scan_in`` (up to 25.3 fF), ``pose_tag`` and ``pose_data`` (up to
+11.9 fF), ``pose_valid`` (6.8 fF) and ``rst_n`` (6.4 fF), whose pins are
+joined to their first cell, a port buffer or a hold buffer, by long wires.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0; the
 constraints hold them there. In the shift mode (``gsdf_top_shift.sdc``) both
@@ -422,12 +433,12 @@ Port budgets and insertion delay
 Every port budget counts from the mean clock arrival at the block's own port
 registers. The clock insertion delay from the ``core_clk`` pin to those
 registers is therefore not part of a budget, and the integrator must balance
-the chip's clock to it. In T11 the mean arrival that the budgets count from,
-the mean over the top's registers, is 496.1 ps at SS and 300.6 ps at FF on
-``core_clk``, and 529.3 ps and 292.3 ps on ``ctrl_clk``
+the chip's clock to it. In R1 the mean arrival that the budgets count from,
+the mean over the top's registers, is 512.3 ps at SS and 304.7 ps at FF on
+``core_clk``, and 537.9 ps and 298.8 ps on ``ctrl_clk``
 (``make measure-clock``). By group, from the clock port's rising edge to
-the clock pins, midway between early and late arrival, in flat timing with
-each partition's netlist and parasitics in its instance
+the clock pins, midway between early and late arrival, in flat timing of
+R1 with P6's netlist and parasitics in each partition instance
 (``make measure-insertion``):
 
 .. list-table::
@@ -439,37 +450,37 @@ each partition's netlist and parasitics in its instance
      - SS (ps)
      - FF (ps)
    * - ``core_clk``, the top's registers without a clock gate
-     - 3,412
-     - 454.5 to 528.8, mean 493.4
-     - 277.9 to 331.4, mean 294.5
+     - 3,415
+     - 475.7 to 569.7, mean 514.9
+     - 286.0 to 358.6, mean 303.7
    * - ``core_clk``, the top's registers behind its nine clock gates
      - 2,048
-     - 480.9 to 517.2; the gates' means 482.1 to 515.5
-     - 296.4 to 327.7; the gates' means 297.6 to 324.9
+     - 477.3 to 553.7; the gates' means 481.6 to 551.6
+     - 291.4 to 351.6; the gates' means 292.2 to 349.7
    * - ``core_clk``, the top's SRAM clock pins
      - 6
-     - 495.9 to 534.8, mean 514.0
-     - 320.6 to 336.9, mean 325.9
+     - 522.0 to 576.8, mean 551.8
+     - 312.6 to 359.6, mean 336.2
    * - ``core_clk``, the clock pins of ``u_part0`` to ``u_part3``, at the
-       partition's first clock buffers
-     - 4
-     - 299.3, 285.2, 312.7, 327.3
-     - 181.8, 161.6, 174.1, 194.4
+       partition's two first clock buffers
+     - 4 x 2
+     - means 321.6, 319.5, 338.8, 350.1; each pair within 0.7
+     - means 186.1, 175.6, 202.3, 219.0; each pair within 0.7
    * - ``core_clk``, the registers of ``u_part0`` to ``u_part3``
      - 4 x 2,601
-     - means 521.3, 507.3, 534.7, 549.4; each spread over 45.1
-     - means 314.1, 294.0, 306.5, 326.8; each spread over 36.6
+     - means 542.2, 540.4, 559.5, 570.7; each spread over 49.3 to 49.4
+     - means 317.8, 307.5, 334.1, 350.7; each spread over 38.4 to 38.5
    * - ``ctrl_clk``, registers without a clock gate
      - 146
-     - 519.1 to 531.8, mean 522.9
-     - 283.5 to 290.4, mean 286.8
+     - 532.9 to 555.4, mean 538.5
+     - 292.2 to 306.6, mean 295.7
    * - ``ctrl_clk``, registers behind the eight staging clock gates
      - 256
-     - 527.4 to 546.0; the gates' means 529.5 to 535.3
-     - 291.7 to 305.7; the gates' means 293.1 to 298.3
+     - 525.4 to 570.4; the gates' means 533.9 to 543.8
+     - 290.3 to 320.4; the gates' means 298.2 to 302.8
 
-Each partition's own tree takes 222.0 ps at SS and 132.3 ps at FF from its
-clock pin to its registers' mean.
+Each partition's own tree takes 220.5 to 220.9 ps at SS and 131.7 to
+131.9 ps at FF from its clock pin to its registers' mean.
 
 The partition ``gsdf_part`` is hardened once and placed four times, so one
 set of port budgets must hold at all four places. The table gives them by
@@ -566,42 +577,48 @@ reaches only SI pins, and its value is never loaded. The timer still times
 setup and hold at SI, because the flops' Liberty views carry unconditional
 checks there beside the conditional ones. ``scan_out`` carries nothing that
 is read in func: its only load is the top's ``scan_out`` port, which nothing
-reads outside shift. In T11 the pin is driven by the last flop of a chain, a
-functional flop, and toggles in func; the stitch now gates it with
+reads outside shift. In T11 the pin was driven by the last flop of a chain,
+a functional flop, and toggled in func; since P6 the stitch gates it with
 ``scan_mode``, which holds it at 0 there (Graftonite-SDF specification,
 section Clocks and reset). Both pins connect straight to top ports with no
 register between, so the top's own 375 ps outside its port and the top's
 wires all lie outside the partition's pin, and the partition's 300 ps cannot
-hold: in T11 they amount to up to 590.1 ps at ``scan_in`` and 705.6 ps at
-``scan_out`` at SS. The flat slack of these paths, against the top's port
-budgets, judges them in func instead; no constraint carries an exception for
-them. In shift the top keeps 2,000 ps outside its scan ports, and its
-wires come on top before the partition's pins: on T11 the scan pins
-amounted to 2,143.6 to 2,330.6 ps at SS, against a flat setup slack of
-+7,275.2 ps in shift. Their shift budget is therefore 3,000 ps.
+hold: on R1 ``scan_in`` amounts to up to 619.9 ps at SS (``u_part0``).
+``scan_out`` is held at 0 in func and is not timed there; on T11, before the
+gate, it amounted to up to 705.6 ps. The flat slack of these paths, against
+the top's port budgets, judges them in func instead; no constraint carries
+an exception for them. In shift the top keeps 2,000 ps outside its scan
+ports, and its wires come on top before the partition's pins: on R1 the
+scan pins amount to 2,102.5 to 2,313.8 ps at SS, against a flat setup slack
+of +7,162.4 ps in shift. Their shift budget is therefore 3,000 ps.
 
 The result outputs' minimum is -50 ps: the results must hold 50 ps after
 the partition's mean clock arrival, since the top's result stations stand
 right at the pins and may be clocked later than the partition's registers.
 On T11 the flat check needed 39.3 ps at SS (``u_part0``) and 16.5 ps at FF
-against the earlier minimum of 0; the partition of run P5 meets the -50 ps
-with 12.1 ps to spare at FF and 87.0 ps at SS.
+against the earlier minimum of 0, which set the -50 ps. On R1 the results
+change at most 30.0 ps before the partitions' mean clock arrival at SS
+(``u_part0``) and 15.5 ps at FF. The partition of run P6 meets the -50 ps on
+its own with 20.8 ps to spare at FF and 102.4 ps at SS, timed on its final
+netlist and extraction under its functional constraints.
 
 In shift the flat check times every register, those behind clock gates
 included. The kit's clock gate passes the rising edge by an unconditional
 CLK to GCLK arc and the falling edge by one conditional on
 (ENA) + (!ENA * SE). OpenSTA disables the unconditional arc when a constant
-makes that condition true, as ``scan_mode`` at 1 does, and on T11 2,304 of
-the top's 5,862 registers and 660 of each partition's 2,601 then had no
-clock in shift. As the sign-off command does, the check reads a run-time
-copy of the kit's sequential Liberty without that condition. The
-constraints are unchanged and SE stays at 1, so the check confirms the
-reasons as before, and the func figures do not change. It fails when a
-register or SRAM of the partition alone or of any level of the flat design
-takes no clock on its active edge (``make measure-selftest`` stops one gate
-in ``u_part2`` and one in the top). On T11 none is left in func at SS and in
-shift at SS and FF, and both ``scan_out`` pins of each partition are timed:
-2,181.9 to 2,330.6 ps at SS against 3,000 ps (``make measure-flat-shift-ss``).
+makes that condition true, as ``scan_mode`` at 1 does. On T11, timed with
+the kit's file as it is, 2,304 of the top's 5,862 registers and 660 of each
+partition's 2,601 then had no clock in shift. R1 was not timed that way. As
+the sign-off command does, the check reads a run-time copy of the kit's
+sequential Liberty without that condition. The constraints are unchanged and
+SE stays at 1, so the check confirms the reasons as before, and the func
+figures do not change. It fails when a register or SRAM of the partition
+alone or of any level of the flat design takes no clock on its active edge
+(``make measure-selftest`` stops one gate in ``u_part2`` and one in the
+top). On R1 none is left in either mode at SS or FF: 0 of the top's 5,871
+registers and SRAMs and 0 of each partition's 2,609. In shift the worse of
+each partition's two ``scan_out`` pins lies at 2,194.6 to 2,313.8 ps at SS
+against 3,000 ps (``make measure-flat-shift-ss``).
 
 Result credits
 --------------
@@ -743,17 +760,18 @@ pins are their M6 straps, east-west, 0.288 um wide at a pitch of 5.4 um:
      - 5.400
 
 The static drop budget is 3% of the supply: 0.5% inside each partition and
-2.5% in the top grid. Run P5 measured 0.34% in the partition and run T11
-1.80% (12.6 mV) in the top grid. The top's figure takes both nets as ideal
-over all their 84 M9 pin shapes: the chip's grid must feed every M9 strap
-along its length, and the drop from the bumps to those straps is outside the
-block's budget. No bump pattern has been modelled (section Open items).
+2.5% in the top grid. The sign-off run of P6 measured 0.30% (2.1 mV) in the
+partition and that of R1 1.80% (12.6 mV) in the top grid. The top's figure
+takes both nets as ideal over all their 84 M9 pin shapes: the chip's grid
+must feed every M9 strap along its length, and the drop from the bumps to
+those straps is outside the block's budget. No bump pattern has been
+modelled (section Open items).
 
-The sign-off run of T11 estimated 332.7 mW at TT with the top bench's
-activity, 308.3 mW of it in the macros: each partition counts with the
-62.56 mW of its own run, and the SRAMs with what their Liberty views and the
-sign-off configuration state (8 mW a tile SRAM, 4 mW each for the pose
-buffer and the sphere table). The SRAM part is an estimate.
+The sign-off run of R1 estimated 335.1 mW at TT with the top bench's
+activity, 308.2 mW of it in the macros: each partition counts with the
+62.53 mW of its own sign-off run (P6), and the SRAMs with what their Liberty
+views and the sign-off configuration state (8 mW a tile SRAM, 4 mW each for
+the pose buffer and the sphere table). The SRAM part is an estimate.
 
 Keep-outs
 ---------
@@ -781,9 +799,8 @@ and no chain mixes clocks. Chains 2k and 2k + 1 run through ``u_partk``;
 chains 8 to 10 hold the top's ``core_clk`` registers and chain 11 its
 ``ctrl_clk`` registers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 The scan flops (SDFH) have only an inverted output, so a chain may invert.
-Lengths and inversions come from the scan flush of T11's final netlists
-(``make top-scan-flush``, ``runs/scan_flush.txt``), which shifted every
-chain unchanged:
+Lengths and inversions come from the scan flush of the final netlists of
+R1 and P6 (``make top-scan-flush``), which shifted every chain unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -802,14 +819,14 @@ chain unchanged:
      - inverted
    * - 8, 9, 10
      - ``core_clk``
-     - 1,820 each
-     - the same
+     - 1,821 each
+     - inverted
    * - 11
      - ``ctrl_clk``
      - 402
      - the same
 
-In all 16,266 flip-flops. Shift runs at 100 MHz on both clock ports with
+In all 16,269 flip-flops. Shift runs at 100 MHz on both clock ports with
 ``scan_en`` = 1 and ``scan_mode`` = 1, the two clocks with coincident
 rising edges; ``scan_mode`` also opens every clock gate (``gsdf_icg``). The
 SRAMs have no built-in self-test, and no test patterns are delivered.
@@ -832,12 +849,20 @@ abstract:
 * inputs: a single setup and a single hold value to each clock, timed at
   100 ps of input slew, with 100 ps as each input's slew limit;
 * outputs: clock-to-output delay and slew as tables of the load, 1.44 to
-  92.16 fF.
+  92.16 fF for 476 of the 482 outputs with arcs in R1's views; the tables
+  of ``scan_out[1]`` run from 2.88 to 184.32 fF, those of ``scan_out[0]``,
+  ``scan_out[6]`` and ``scan_out[7]`` from 5.76 to 368.64 fF, and those of
+  ``traj_out[236]`` and ``traj_out[241]`` from 11.52 to 737.28 fF.
 
 The views have no arcs for ``scan_en`` and ``scan_mode``, which the
 functional mode holds at 0, nor for ``axil_bresp[0]`` and ``axil_rresp[0]``,
-which are constant. The shift mode has no view; it is timed with the shift
-constraints on the netlist.
+which are constant, nor for ``scan_out[8]`` to ``scan_out[11]``, which the
+top's chains drive through an AND gate with ``scan_mode`` and which are
+therefore 0 in that mode. ``scan_out[0]`` to ``scan_out[7]`` are gated in
+the same way inside the partitions, but the partition's Liberty view gives
+their clock-to-output arc no condition on ``scan_mode``, so the top's views
+carry clock-to-output arcs for them. The shift mode has no view; it is timed
+with the shift constraints on the netlist.
 
 What rests on the partition's abstract
    The top's views and every sign-off figure of the top time the four
@@ -846,9 +871,13 @@ What rests on the partition's abstract
    ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, whose paths start
    or end inside a partition, and the clock-tree values of ``core_clk``
    (below); at SS the worst path of every other port starts and ends at a
-   register of the top. The flat measure of T11 (``make measures``, both
-   netlists and SPEFs) found the same worst setup path, -34.9 ps at SS, as
-   the sign-off run.
+   register of the top. The sign-off run of R1 has its worst setup path at
+   SS on one of these arcs: from ``u_part0`` to ``scan_out[0]``, +14.9 ps.
+   In the flat design that output is held at 0 in func and is not timed
+   there (section Port budgets and insertion delay). The flat measure of R1
+   (``make measures``, both netlists and SPEFs) has its worst setup path at
+   SS from ``pose_tag[12]`` into ``u_pose_in/pose_ready``, +15.5 ps, which
+   is the sign-off run's second worst path, at +15.5 ps there too.
 
 What rests on typical-only SRAM models
    The kit gives its SRAM macros one typical Liberty view, which every corner
@@ -862,43 +891,40 @@ Clock-tree values
    ``max_clock_tree_path`` on each clock pin. For ``core_clk`` these do not
    give the insertion delay to the block's registers: the tree's sinks
    include the partitions' clock pins, which lead the registers by the
-   partitions' own insertion delay. At SS the view reads 423.1 ps (minimum)
-   and 302.7 ps (maximum) for a rising edge, and at FF 149.4 and 184.7 ps,
-   where the flat measure puts the top's ``core_clk`` registers at 454.5 to
-   528.8 ps (SS) and 277.9 to 331.4 ps (FF) (``runs/measures/clock-ss.txt``,
+   partitions' own insertion delay. In R1's views the minimum lies above the
+   maximum at both corners: at SS the view reads 434.0 ps (minimum) and
+   315.7 ps (maximum) for a rising edge, and at FF 271.5 and 206.8 ps, where
+   the flat measure puts the top's ``core_clk`` registers at 475.7 to
+   569.7 ps (SS) and 286.0 to 358.6 ps (FF) (``runs/measures/clock-ss.txt``,
    ``clock-ff.txt``). Balance the chip's clock to the figures of section
    Port budgets and insertion delay, not to these values.
 
 Open items
 ----------
 
-From the sign-off run of T11 (``signoff/pending``):
+From the sign-off runs of R1: none. Both levels say SIGNOFF PASS. The top
+meets setup by +14.9 ps at SS and hold by +6.9 ps at SS and +2.3 ps at FF,
+and no pin is over its slew or capacitance limit; the nearest,
+``u_win_bcast/_0769_/B``, has 318.1 ps of slew at SS against 320 ps.
 
-* Slack: setup -34.9 ps at SS on 6 endpoints, all from the reduction's west
-  station to its first level; hold -11.1 ps at SS from
-  ``u_dispatch/config_done`` to ``u_csr/config_request``, and -0.1 ps at FF
-  on ``tile_tdata[108]``.
-* Electrical: 19 pins over their slew limit at SS, 399 ps worst against
-  320 ps; the partition input ``u_part2/op_pose[37]`` at 120 ps against its
-  100 ps at TT and FF.
-* Clocks: one clock pin at 99.4 ps of slew at TT against 60 ps
-  (``u_reduce/level_tag[4]``).
+From the project's own measures:
 
-From the project's own measures and flow:
-
-* Flat timing of T11: the one set of partition budgets breaks on the scan
-  pins in the functional mode (up to 705.6 ps against 300 ps), on
-  ``u_part3/op_last`` (546.9 ps against 300 ps) and on the result outputs'
-  minimum (down to -39.3 ps against 0).
-* The top of T11 went through the global-route step in two sessions (T10's
-  route, then T11's last repair), and without the timing ECO stage that the
-  top's flow now has. A rebuild from the committed files in one run (Rebuild
-  and sign-off run) has not been made.
+* Flat timing of R1 (``make measures``): in func at SS setup +15.5 ps and
+  hold +6.9 ps, at FF hold +2.3 ps; shift passes at SS and FF. The one set
+  of partition budgets still breaks in func at SS, against 300 ps, in five
+  groups: on window inputs of ``u_part0`` (310.1 ps at ``win_data[25]``,
+  1 of 266 ports), ``u_part1`` (331.5 ps at ``win_data[64]``, 11 ports)
+  and ``u_part2`` (314.6 ps at ``win_data[19]``, 8 ports), on two
+  configuration inputs of ``u_part1`` (321.5 ps at ``cfg_margin[11]``,
+  306.3 ps at ``cfg_origin_y[1]``) and on one result output of ``u_part1``
+  (309.1 ps at ``part_res_data[106]``). The check fails on these groups,
+  and with it the ``measures`` stage of R1. Their cause has not been read.
 
 For the integrator:
 
-* The views come from T11 and P5, not from a signed-off run, and will be
-  made again from the signed-off run's databases.
+* The views come from the signed-off databases of R1 and P6, and so does
+  the bus plan (Bus plan), which ``make bus-plan`` made from R1's final top.
+  R1's ``gsdf_top.lef`` is byte for byte the same as T13's.
 * The SRAM macros have no layout and one typical Liberty view each; their
   timing, power and static drop are estimates.
 * The static drop of the top grid assumes ideal supplies on every M9 pin

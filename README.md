@@ -12,46 +12,50 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
+Release 1.0 is the commit that carries this page. Both levels are signed
+off: in run R1, one `make signoff` on a clean clone of 033f72c, the whole
+`signoff` run says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`, and so
+does `signoff run signoff/NAME.toml --release` at each level. One of the
+project's own checks fails in R1: the flat check of the partition budgets
+(below, and `signoff/pending`), so `make signoff` as a whole ends with
+FAIL on its `measures` entry.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6 |
-| Core clock, top | as above | T13: setup -0.9 ps (SS, 1 endpoint, `tile_tdata[81]` into a slot 1 write register), hold passes, no slew or clock-slew pin over its limit; SIGNOFF FAIL, 26 checks pass: slack open, and electrical and clocks failing only on their stale `signoff/pending` rows (removed since); not one `make signoff` run. Before, on the `make signoff` run of da1ffe3: setup -12.3 ps, 2 slew pins, 10 clock pins over 60 ps at TT | T13 (`runs/signoff_gsdf_top.txt`); da1ffe3 run |
-| Core clock, flat across the levels | as above | func: setup -0.9 ps (SS), hold +7.0 ps (SS) and +3.8 ps (FF); shift passes; fails on the setup miss | T13, `make measures` |
-| Partition budgets, one set for four places | flat timing in both modes | func at SS: window inputs up to 331.5 ps (`u_part1/win_data[64]`, 21 ports of three partitions), two configuration inputs at 321.5 ps and one result output at 309.1 ps against 300 ps; shift and FF pass; fails (T11: `op_last` 546.9 ps, placed apart since) | T13 with P6, `make measures` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels, P6's final netlist and T13's final top: none | `make fourstate-rtl`, `fourstate-netlist` |
-| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL |
-| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; T13 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; T13 gatesim |
+| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6, signed off again in R1 |
+| Core clock, top | as above | setup +14.9 ps (SS), hold +2.3 ps (FF), +6.9 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks | R1 (`runs/signoff_gsdf_top.txt`) |
+| Core clock, flat across the levels | as above | func: setup +15.5 ps and hold +6.9 ps (SS), hold +2.3 ps (FF); shift: setup +7,162.4 ps, hold +6.9 ps (SS) and +2.3 ps (FF) | R1, `make measures` |
+| Partition budgets, one set for four places | flat timing in both modes | fails in func at SS on 23 ports: window inputs up to 331.5 ps (`u_part1/win_data[64]`; 20 ports of three partitions), two configuration inputs (321.5 ps) and one result output (309.1 ps) against 300 ps; shift and FF pass | R1 with P6, `make measures` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R1, `make fourstate-rtl`, `fourstate-netlist` |
+| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist |
+| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R1 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; R1 gatesim |
+| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R1, `make scan-flush` |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,150 final | P6 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,622 final with the trees, repeaters and hold buffers | T13 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,624 final with the trees, repeaters and hold buffers | R1 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P6, `make measure-utilization` |
-| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | P6, T11 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | T11, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 14.7% | P6, T13, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, T13 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 36.9 ps | P6, T13 |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | `make ci` |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | `make ci` |
-| CI time | about 20 minutes | 626 s, 14 of 14 steps | `make ci` on a clean clone of 84ea218, 4 cores, beside a top ECO round |
+| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R1, P6 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | R1, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 14.8% | P6, R1, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R1 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 36.6 ps | P6, R1 |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R1 sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R1 sign-off runs |
+| CI time | about 20 minutes | 563 s, 14 of 14 steps | `make ci` on a clean clone of 033f72c with this page's changes to the flow and documents copied in, 4 cores, beside the release run |
 
-The partition's layout figures come from run P6, the partition stages of
-`make signoff` on a clean clone of commit 3fc259b, signed off again in
-run T13 (SIGNOFF PASS; excerpt `runs/signoff_gsdf_part.txt`, figures in
-`runs/signoff.csv`). The top's figures come from run T13: `make signoff` on
-a clean clone of d0e6fee, brought forward to f1b690f during its detailed
-route (the commits between change the ECO stage, the bus plan and documents
-only), took the top through its global route, detailed route and the ECO
-stage's first round, whose verdict then stopped it; the ECO's rounds 2 and
-3, the final stage, the whole `signoff` run of the top and the project's
-own checks were then run by hand on that run's databases with the stages'
-own commands (`runs/runs.rst`, sections "make signoff of d0e6fee and
-f1b690f" and "T13"). T13 is therefore not one `make signoff` run, and the
-top is not signed off. The layout picture and `runs/gsdf_top_final_timing.txt`
-are T13's final top (ECO round 2). Other top figures come from run T11 (RTL
-1de473f), as the table names them. The records are in `runs/runs.rst`. The
-bench, coverage and mutant figures were measured by `make ci` on the commit
-that carries this page.
+R1 (`runs/runs.rst`, section "R1") started at dd22d69 on a clean clone
+with the build folder of the T13 run: the stages up to the top's detailed
+route had unchanged inputs and were skipped by their stamps (the times
+below say where each was built), and the top's ECO stage (four rounds) and
+final stage ran in it. Its first sign-off of the top failed only because
+the row `gsdf_top:slack` of `signoff/pending` had nothing left to fail
+under; 033f72c removes that row and nothing else, and `make signoff` run
+again on it skipped every stage by its stamp and ran both sign-off runs
+and every check. The table, `runs/signoff.csv`, the excerpts and the
+layout picture come from that pass, at 033f72c. The partition's layout
+figures are those of run P6 (the partition stages of `make signoff` on a
+clean clone of 3fc259b), whose databases R1 signed off again.
 
 ## State
 
@@ -79,81 +83,45 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
-- The partition by the committed flow: `make signoff` on a clean clone took
-  it from synthesis to GDS (run P6: scan chains ending in a `scan_mode`
-  gate, result outputs held 50 ps) in 45 minutes beside two top runs, and
-  its whole `signoff` run says SIGNOFF PASS in `func` and `shift` at SS, TT
-  and FF (`runs/signoff_gsdf_part.txt`). Its final netlist passes the
-  four-state check and the scan flush of both chains.
-- The partition's abstract: LEF and one Liberty view a corner, each written
-  in a session of its own from an SDC without a driving cell, timed at
-  100 ps of input slew, which its inputs carry as their limit.
-- The partition's budgets as one table by port group and mode
-  (`flow/measure/partition_budgets.tsv`, Integration notes section "Port
-  budgets and insertion delay"), which the flat check reads and the
-  integration notes must hold; groups that a mode does not judge are listed
-  with their reason, which the check confirms pin by pin. The flat check
-  now times every register in shift too.
-- Checks: the four-state simulation of both levels, RTL (in CI) and final
-  netlists, with its failing cases; reset tests at the 4-cycle minimum in
-  mid-traffic, with an access in the first cycle after reset, from a random
-  start state, and in each cycle of a control write's crossing between
-  `core_clk` and `ctrl_clk` (both benches, all passing); the insertion
-  delay by group; the hand-off views (`make views`) with their self-test.
+- Both levels signed off by one `make signoff` (R1): SIGNOFF PASS for
+  `gsdf_part` (28 checks pass) and `gsdf_top` (29 checks pass) in `func`
+  and `shift` at SS, TT and FF, and with `--release` at each level. The
+  top's ECO stage took setup at SS from -30.8 ps on the routed top to
+  +15.0 ps in four rounds, hold to +2.4 ps at FF and its 66 slew pins to
+  none.
+- The project's own checks on R1's final databases, except the one below:
+  flat timing in both modes at SS and FF, the clock arrival across the
+  levels, the scan flush of every chain of both levels and the broken-chain
+  case, the four-state check of both levels' RTL and final netlists, the
+  netlist simulation figures, utilization, channels, SLVT share, the bus
+  plan (`doc/bus_plan.rst`, generated from R1) and the hand-off views
+  (`runs/views.txt`).
+- The partition by the committed flow (run P6), its abstract (LEF and one
+  Liberty view a corner, each in a session of its own, timed at 100 ps of
+  input slew, which its inputs carry as their limit), and its budgets as one
+  table by port group and mode (`flow/measure/partition_budgets.tsv`,
+  Integration notes section "Port budgets and insertion delay").
 - `make signoff` (alias `make results`): every stage and check in one run,
   a stage redone only when its inputs' content changes (`doc/rebuild.rst`,
-  `make stage-selftest`); the top's ECO stage is part of it, in up to four
-  rounds (`make top-eco`), and the top's global and detailed routes are
-  stages of their own.
+  `make stage-selftest`).
 - CI through global placement of the partition, with the placement checks
-  and `signoff --early` on that database, in about 10 minutes.
-- The top's earlier results still stand as recorded: T11 is routed with no
-  violation, GDS, and a whole `signoff` run (SIGNOFF OPEN, 26 checks pass,
-  `runs/signoff_gsdf_top.txt`); the scan flush of its final netlist (12
-  chains, 16,266 flops), its gatesim figures (pass-through 2 cycles in 44
-  runs, results 29) and its own measures.
+  and `signoff --early` on that database.
 
 Open (each miss is a row of `signoff/pending`; the project's own under keys
 without a colon):
-- The top is not signed off. The last `make signoff` (clean clone of
-  d0e6fee, brought forward to f1b690f before its ECO stage; `runs/runs.rst`,
-  section "make signoff of d0e6fee and f1b690f") routed the top with no
-  violation (global route +0.04 ps after its last setup repair; extracted
-  route: setup -30.8 ps, hold -3.9 ps, 66 slew pins), and its ECO stage
-  stopped after round 1 (setup -41.4 ps at SS, hold -0.7 ps at FF), whose
-  verdict then failed any result worse than the round's input. The verdict
-  now lets rounds before the last end worse (d511ba1); a `make signoff` on
-  that commit redoes the ECO stage and everything after it.
-- T13 (the run above, finished by hand): round 2 of the ECO took setup to
-  -0.7 ps and hold to +7.0 ps (SS) and +2.5 ps (FF), with no slew pin and
-  no clock pin over 50 ps at SS; on that database the whole `signoff` run
-  of the top leaves only slack open (setup -0.88 ps on one endpoint), and
-  the top's scan flush, the four-state check and the netlist simulation
-  pass. Round 3, by hand on round 2's database, gave setup +11.0 ps at SS,
-  hold +6.3 ps (SS) and +2.0 ps (FF), and one pin 0.9 ps over its slew
-  limit (on the ECO's own extraction; no final stage or sign-off run read
-  it). The stage now runs up to four rounds.
-- Setup at the tile ports: every failing endpoint after round 1 is
-  `tile_tdata` into the slot 1 write registers, whose clock gate clocks
-  them 88 ps before the register that the port budgets count from, and
-  whose port paths carry hold buffers (one HB4xp67 of 112 to 126 ps each)
-  ahead of a port buffer driving 38.6 fF into the slot's channel. A clock
-  levelling on the extraction in the ECO stage (the levelling of the
-  global-route step, run again on the route) is the candidate; not written.
-- The ECO's repair times the nets it changes on the placement estimate, and
-  the route then loses 50 to 60 ps of setup in a first round and 12 to 16 ps
-  in a second (the run of da1ffe3: 12.3 ps; T13: 15.8 ps); the setup margin
-  of 15 ps about covers the second.
-- Flat timing and the partition budgets (T13, `runs/measures/`): the
-  setup miss of the top, and in func at SS 21 window inputs of three
-  partitions (up to 331.5 ps), two configuration inputs (321.5 ps) and one
-  result output (309.1 ps) over the budget table's 300 ps; not yet read for
-  their cause.
-- Hand-off: the bus plan document is now generated by `make bus-plan`,
-  with the channels' tracks; `doc/bus_plan.rst`, `runs/bus_plan.txt` and the
-  views' listing `runs/views.txt` are T13's, not a signed-off run's. The
-  integration notes still give T11's and P5's figures. All are to be made
-  again from a signed-off run, and release 1.0 waits for it.
+- The partition budgets in flat timing (row `flat`): in func at SS 23 ports
+  lie over the budget table's 300 ps, window inputs up to 331.5 ps
+  (`u_part1/win_data[64]`), configuration inputs up to 321.5 ps and one
+  result output at 309.1 ps. Their paths have about 330 ps of slack: the
+  top's timing reads the partition by its abstract, which lets the top spend
+  the slack inside the partition, and the window station's data leave
+  through two `BUFx2` placement buffers, the first driving 26.4 fF at
+  176.8 ps of slew. This is the one own check that fails in R1, and with it
+  the `measures` entry of `make signoff`.
+- The timing views: the top's Liberty views carry the tree's clock
+  insertion as the timer computes it through the partitions' clock pins,
+  which is no basis for balancing the chip's clock; the integration notes
+  give the measured arrivals instead.
 
 ## Layout of the repository
 
@@ -198,8 +166,9 @@ netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
 side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of 84ea218 with `CI_CORES=4` beside a top ECO round it passed
-14 of 14 steps in 626 s. It writes the partition abstract into `build/`, so run it in
+clean clone of 033f72c with the flow and document changes of this page
+copied in, with `CI_CORES=4` beside the release run, it passed 14 of 14
+steps in 563 s. It writes the partition abstract into `build/`, so run it in
 a clean clone, not in a tree whose `build/` holds a final partition.
 
 `make signoff` rebuilds every result from the committed files, both levels
@@ -207,20 +176,20 @@ from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
 check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
 is not run again (`doc/rebuild.rst`). Its stages took, on 8 threads
-(`build/signoff_run/summary.txt` of the runs on clean clones of 3fc259b,
-3e540a4, da1ffe3 and T13's d0e6fee; T13's ECO rounds 2 and 3, final stage
-and `signoff-top` run by hand with the stages' commands, beside other jobs):
+(`build/signoff_run/summary.txt` of R1; the stages that R1 skipped by their
+stamps with the time and commit of the run that built them):
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
-| `part-synth` | 1.0 min | `top-synth` | 0.8 min |
-| `part-floorplan` | 1.2 min | `top-floorplan` | 1.5 min |
-| `part-place` | 24.2 min | `top-place` | 9.1 min |
-| `part-cts` | 1.3 min | `top-cts` | 3.7 min |
-| `part-route` | 15.4 min | `top-grt` | 96.4 min (T13) |
-| `part-final` | 2.3 min | `top-route` | 66.6 min (T13) |
-| `signoff-part` | 4.9 min (T13) | `top-eco` | rounds of 64.2, 40 and 53 min (T13, the third beside other jobs), up to four |
-| `top-abstract` | 1.0 min | `top-final`, `signoff-top` | 4.9 min and 27 min (T13) |
+| `part-synth` | 1.0 min (3fc259b) | `top-synth` | 0.8 min (3e540a4) |
+| `part-floorplan` | 1.2 min (3fc259b) | `top-floorplan` | 1.5 min (3e540a4) |
+| `part-place` | 24.2 min (3fc259b) | `top-place` | 9.1 min (3e540a4) |
+| `part-cts` | 1.3 min (3fc259b) | `top-cts` | 3.7 min (da1ffe3) |
+| `part-route` | 15.4 min (3fc259b) | `top-grt` | 96.4 min (d0e6fee) |
+| `part-final` | 2.3 min (3fc259b) | `top-route` | 66.6 min (d0e6fee) |
+| `top-abstract` | 1.0 min (3fc259b) | `top-eco` | 198.6 min, four rounds of 69, 40, 45 and 48 min (R1) |
+| `signoff-part` | 4.7 min (R1) | `top-final`, `signoff-top` | 5.5 and 20.9 min (R1) |
+| own checks after `signoff-top` | 48 min (R1) | whole run from an empty build folder | about 8.4 h, by the sum |
 
 Other targets:
 
@@ -276,7 +245,7 @@ Other targets:
   redundant, and the RTL keeps it.
 - The four-state check of the RTL is X-optimistic (an `if` on an unknown
   condition takes the else branch); the netlist runs are the pessimistic
-  ones, and the top's final netlist of the present RTL has not been run yet.
+  ones.
 - In both of the top's constraint modes `scan_en` and `scan_mode` are held
   constant, so their own transitions are never timed at the top.
 - The flat check reads run-time copies of the kit's sequential Liberty
