@@ -12,7 +12,9 @@ streams its database.
 again only the nets whose connections change. ``ECO_DESIGN`` names the
 configuration, ``ECO_ODB`` the routed database, ``ECO_SDC`` the constraints
 and ``ECO_OUT`` the output folder. The top reads the partition's abstract
-views, as its flow does. The ECO runs three OpenROAD sessions.
+views, as its flow does; ``top-eco`` gives it the budget view of the
+partition's slow corner (section Partition budgets). The ECO runs three
+OpenROAD sessions.
 
 1. Before. The session extracts the routed database with the kit's RCX rules
    and times both corners.
@@ -20,7 +22,8 @@ views, as its flow does. The ECO runs three OpenROAD sessions.
    that it changes gets the placement estimate, while every other net keeps
    its extracted values. ``repair_design`` buffers by the wire values of the
    tile channels (see below). The first repair runs
-   the clock step (below), ``repair_design``, ``repair_timing -hold``,
+   the clock step (below), ``repair_design`` with the wire step (below),
+   ``repair_timing -hold``,
    ``repair_timing -setup`` and ``repair_timing -hold`` again, as
    ``ECO_REPAIR`` selects; the second hold
    pass undoes hold violations that the setup repair makes. Only new cells
@@ -133,6 +136,54 @@ timed that changed net on the placement estimate. The top's ECO therefore
 runs up to three rounds, and since run T13 four: there rounds 1 to 3 gave
 -41.4, -0.7 and +11.0 ps of setup at SS, and round 3 left one pin 0.9 ps
 over its slew limit.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The top times its partitions by the abstract, whose setup constraints and
+clock-to-output delays are the partition's own paths. The top may therefore
+spend slack inside the partition and still pass, while the flat check holds
+each port to its budget (integration notes, section Port budgets and
+insertion delay). On the final top of T13 the flat check found window inputs
+at up to 331.5 ps against 300 ps on paths with 330 ps of slack: the window
+station's data leave through two ``BUFx2`` placement buffers, the first
+driving 26.4 fF at 176.8 ps of slew.
+
+The top's ECO therefore times the partitions by a budget view
+(``make measure-budget-view``, ``flow/measure/budget_view.tcl``), made at the
+start of ``top-eco`` from the abstract's slow view. For each port of a group
+that the budget table judges in func, the partition alone is timed under its
+own constraints with its netlist and extraction. An input's setup constraint
+is raised to the period less the setup uncertainty less the arrival that the
+partition alone is given at its first load, so the top must bring the data
+to the pin no later than the budget allows. An output's clock-to-output
+delay is raised to the required time at the port in the partition alone,
+divided by the 5% late derate that the top's constraints put on it. Neither
+is ever lowered, and inputs that reach no register (45 unused operand bits)
+keep their values. On P6 the view raises 688 of 733 judged ports.
+
+A trial of one round with the budget view on the database after T13's third
+ECO round (4 threads, outside ``make signoff``; run record, section "Trial B")
+read -40.9 ps of setup at SS on the view before it and +10.2 ps after it on
+its extraction, with hold +7.1 ps at SS and +3.8 ps at FF. The flat check on
+that extraction passes in func at SS and FF (setup +13.8 ps, hold +7.1 and
++3.8 ps), and every port lies within its budget: the worst window input is
+283.2 ps (``u_part2``), against 331.5 ps before.
+
+Wire slew
+~~~~~~~~~
+
+``repair_design`` judges a net by its wire model and not by the extraction.
+After T13's third round one pin stayed 0.9 ps over its slew limit, and after
+Trial B 1.2 ps: ``u_win_bcast/_0769_/B``, 78.7 um from its driver on a wire
+of 34.1 fF and 7.1 kOhm that the model puts at about 15.7 fF and 8.7 kOhm.
+The same pin was 1.1 ps over the limit at the sign-off of the run of
+da1ffe3. The wire step after ``repair_design`` finds every signal load
+over ``ECO_WIRE_SLEW`` (288 ps at SS, 10% under the kit's 320 ps) and puts
+the loads of its net that lie nearer the worst load than the driver behind
+a new ``ECO_WIRE_BUFFER`` (``BUFx6f``) halfway between the driver and their
+centre. On Trial B's database it buffered that net and one scan output net
+(304.7 ps), and the resizer's estimate then read no slew violation.
 
 Margins
 ~~~~~~~

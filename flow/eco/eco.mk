@@ -24,6 +24,9 @@ ECO_SLEW_MARGIN ?= 0
 ECO_CLOCK_SLEW ?= 50
 ECO_CLOCK_REACH ?= 15
 ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+# the wire step after the slew repair: 10% under the kit's 320 ps
+ECO_WIRE_SLEW ?= 288
+ECO_WIRE_BUFFER ?= BUFx6f_ASAP7_75t_L
 # the verdict's reference (an eco_before.tcl of an earlier round), and 1 to let a worse result through
 ECO_BASELINE ?=
 ECO_ALLOW_WORSE ?= 0
@@ -31,8 +34,9 @@ ECO_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # the top reads the partition's abstract views, as its flow does
 ECO_ABSTRACT ?= $(ECO_REPO)/build/gsdf_top/abstract
+ECO_PART_SLOW_LIB ?= $(ECO_ABSTRACT)/gsdf_part_slow.lib
 ECO_TOP_VIEWS = TOP_REPO=$(ECO_REPO) TOP_PART_LEF=$(ECO_ABSTRACT)/gsdf_part.lef \
-  TOP_PART_SLOW_LIB=$(ECO_ABSTRACT)/gsdf_part_slow.lib TOP_PART_FAST_LIB=$(ECO_ABSTRACT)/gsdf_part_fast.lib
+  TOP_PART_SLOW_LIB=$(ECO_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(ECO_ABSTRACT)/gsdf_part_fast.lib
 
 eco_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(ECO_REPO)/$(file)))
 
@@ -45,6 +49,7 @@ eco_session = timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -C $(ECO_FLOW_
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
   ECO_WIRE_RES=$(ECO_WIRE_RES) ECO_WIRE_CAP=$(ECO_WIRE_CAP) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+  ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) ECO_WIRE_BUFFER=$(ECO_WIRE_BUFFER) \
   ECO_BASELINE='$(ECO_BASELINE)' ECO_ALLOW_WORSE=$(ECO_ALLOW_WORSE) \
   run RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
 

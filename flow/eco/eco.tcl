@@ -4,7 +4,8 @@
 # ECO_WIRE_RES and ECO_WIRE_CAP (kOhm/um and fF/um for the slew repair's buffering),
 # ECO_SLEW_MARGIN (% of each slew limit that the slew repair keeps free),
 # ECO_CLOCK_SLEW (ps at the slow corner), ECO_CLOCK_REACH (um) and ECO_CLOCK_BUFFER for
-# the clock step, ECO_BASELINE and ECO_ALLOW_WORSE for the verdict (below)
+# the clock step, ECO_WIRE_SLEW (ps at the slow corner) and ECO_WIRE_BUFFER for the wire
+# step, ECO_BASELINE and ECO_ALLOW_WORSE for the verdict (below)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -347,6 +348,65 @@ proc clock_slew {label} {
   note "clock slew: $pins clock pins over $limit ps on [dict size $over] nets, $buffers clock buffers added"
 }
 
+# Loads that their wire leaves over ECO_WIRE_SLEW ps at the slow corner after
+# repair_design, which judges a net by its wire model and not by the
+# extraction: on the ECO of T13's third round, u_win_bcast/_0769_/B at 321.2 ps
+# against 320 ps sat 78.7 um from its driver on a wire of 34.1 fF and 7.1 kOhm,
+# which the model puts at about 15.7 fF and 8.7 kOhm. The loads of such a net
+# that lie nearer the worst of them than the driver move behind a new
+# ECO_WIRE_BUFFER halfway between the driver and their centre, which halves
+# the wire on each side
+proc wire_slew {label} {
+  set limit $::env(ECO_WIRE_SLEW)
+  set over {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[sta::is_clock $pin]} continue
+    set slew [slew_of $pin]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend over [$net getName] [list $slew $pin $iterm]
+  }
+  set tag [string map {/ _} [file tail $::out]]_[string map {" " _} $label]
+  set buffers 0
+  dict for {name violators} $over {
+    set net [$::block findNet $name]
+    set driver [driver_iterm $net]
+    lassign [lindex [lsort -real -decreasing -index 0 $violators] 0] worst worst_pin worst_iterm
+    if {$driver eq ""} {
+      note [format "wire slew: %s has no cell driver, %d loads left over %s ps (worst %.1f ps)" \
+        $name [llength $violators] $limit $worst]
+      continue
+    }
+    set loads {}
+    set timer_pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $worst_pin] -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq $driver} continue
+      if {[distance $iterm $worst_iterm] < [distance $iterm $driver]} {
+        lappend loads $iterm
+        lappend timer_pins $pin
+      }
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+    set x [ord::dbu_to_microns [expr {($driver_x + ([tcl::mathop::+ {*}$xs]) / [llength $xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + ([tcl::mathop::+ {*}$ys]) / [llength $ys]) / 2}]]
+    insert_buffer -buffer_cell $::env(ECO_WIRE_BUFFER) \
+      -load_pins $timer_pins -location [list $x $y] \
+      -buffer_name "eco_wire_${tag}_$buffers" -net_name "eco_wire_${tag}_${buffers}_net"
+    set new_net [[lindex $loads 0] getNet]
+    if {$new_net eq $net} { error "wire slew: insert_buffer put no buffer ahead of loads of $name" }
+    note [format "wire slew: %s, %d loads over %s ps (worst %.1f ps at %s); a buffer for %d loads at (%.1f, %.1f) um" \
+      $name [llength $violators] $limit $worst [get_full_name $worst_pin] [llength $loads] $x $y]
+    incr buffers
+  }
+  note "wire slew: [dict size $over] nets with loads over $limit ps, $buffers buffers added"
+}
+
 # The resizer buffers a net by the wire values of set_wire_rc. The routed
 # nets that fail the slew check run on M2 and M3 through the tile channels at
 # about 110 ohm/um and 0.2 fF/um (run T11's extraction), against the
@@ -360,6 +420,7 @@ proc repair {label steps} {
     set_wire_rc -signal -resistance $::env(ECO_WIRE_RES) -capacitance $::env(ECO_WIRE_CAP)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    wire_slew $label
   }
   if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -118,13 +118,20 @@ TOP_ECO_SLEW_MARGIN ?= 10
 # 1 to 3 gave -41.4, -0.7 and +11.0 ps at SS, and round 3 left one pin 0.9 ps
 # over its slew limit: hence a fourth round
 TOP_ECO_ROUNDS ?= 4
+# The rounds time the partitions by a view held to their port budgets
+# (flow/measure/budget_view.tcl): the abstract lets the top spend the slack
+# inside the partition, and on T13 the flat check found window inputs at up to
+# 331.5 ps against 300 ps on paths with 330 ps of slack
+TOP_ECO_BUDGET_VIEW = $(TOP_ECO_OUT)/budget_view/gsdf_part_slow.lib
 top-eco: top-route
 	rm -rf $(TOP_ECO_OUT) $(TOP_ECO_RESULTS)
+	$(MAKE) --no-print-directory -C $(TOP_REPO) measure-budget-view MEASURE_VIEW_IN=$(TOP_ABSTRACT_DIR)/gsdf_part_slow.lib \
+	  MEASURE_VIEW_OUT=$(TOP_ECO_BUDGET_VIEW)
 	database=$(TOP_RESULTS)/5_route.odb; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(TOP_REPO)/flow/eco/eco.mk eco ECO_DESIGN=gsdf_top \
 	    ECO_ODB=$$database ECO_OUT=$(TOP_ECO_OUT)/round$$round ECO_THREADS=$(TOP_THREADS) \
-	    ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_REPAIR='$(TOP_ECO_REPAIR)' \
+	    ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_PART_SLOW_LIB=$(TOP_ECO_BUDGET_VIEW) ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BASELINE=$(TOP_ECO_OUT)/round1/eco_before.tcl \
 	    ECO_ALLOW_WORSE=$$([ $$round -lt $(TOP_ECO_ROUNDS) ] && echo 1 || echo 0) || exit 1; \

@@ -48,7 +48,7 @@ MEASURE_STA_RUN = timeout $(MEASURE_TIMEOUT) $(MEASURE_STA) -no_init -no_splash 
 MEASURE_ODB_RUN = timeout $(MEASURE_TIMEOUT) $(MEASURE_OPENROAD) -no_init -threads 1 -exit
 
 .PHONY: measures measure-flat measure-clock measure-floorplan measure-utilization measure-channels \
-  measure-slvt measure-netlists measure-selftest measure-insertion measure-budget-doc
+  measure-slvt measure-netlists measure-selftest measure-insertion measure-budget-doc measure-budget-view
 
 measures:
 	$(MAKE) --no-print-directory -k measure-floorplan measure-slvt measure-budget-doc measure-flat measure-clock \
@@ -89,6 +89,18 @@ $(MEASURE_CLOCK_SESSIONS): measure-clock-%:
 
 $(MEASURE_INSERTION_SESSIONS): measure-insertion-%:
 	$(call measure_session,insertion.tcl,func,$*)
+
+# the partition's slow view with its judged ports held to their budgets, which the top's ECO
+# times the partitions by, with its record beside it
+MEASURE_VIEW_IN ?= $(MEASURE_TOP_DIR)/abstract/gsdf_part_slow.lib
+MEASURE_VIEW_OUT ?= $(MEASURE_WORK)/budget_view/gsdf_part_slow.lib
+measure-budget-view:
+	mkdir -p $(dir $(MEASURE_VIEW_OUT))
+	MEASURE_TARGET=$@ MEASURE_OUT=$(MEASURE_VIEW_OUT:.lib=.txt) MEASURE_MODE=func MEASURE_CORNER=ss \
+	  MEASURE_PART_SDC='$(MEASURE_PART_SDC)' MEASURE_BUDGETS='$(MEASURE_BUDGETS)' MEASURE_LIBS='$(call measure_libs,SS)' \
+	  MEASURE_LIBERTY_COPIES='$(MEASURE_LIBERTY_COPIES)' MEASURE_PARASITICS=spef \
+	  MEASURE_PART_NETLIST='$(MEASURE_PART_NETLIST)' MEASURE_PART_SPEF='$(MEASURE_PART_SPEF)' \
+	  MEASURE_VIEW_IN='$(MEASURE_VIEW_IN)' MEASURE_VIEW_OUT='$(MEASURE_VIEW_OUT)' $(MEASURE_STA_RUN) $(MEASURE_DIR)/budget_view.tcl
 
 # the budget table in the integration notes against the table file
 measure-budget-doc:
@@ -177,6 +189,12 @@ measure-selftest:
 	sed '0,/^     - 300 \/ 0$$/s//     - 250 \/ 0/' $(MEASURE_BUDGET_DOC) > $(MEASURE_SELFTEST)/other_figure.rst
 	$(call measure_case,budget_doc_other_figure,measure-budget-doc \
 	  MEASURE_BUDGET_DOC=$(MEASURE_SELFTEST)/other_figure.rst,^FAIL .*other_figure.rst does not hold the budget table)
+	sed 's/pin("win_data\[64\]")/pin("win_data_64")/' $(MEASURE_VIEW_IN) > $(MEASURE_SELFTEST)/view_without_pin.lib
+	$(call measure_case,budget_view_missing_pin,measure-budget-view MEASURE_VIEW_IN=$(MEASURE_SELFTEST)/view_without_pin.lib \
+	  MEASURE_VIEW_OUT=$(MEASURE_SELFTEST)/budget_view_missing_pin/gsdf_part_slow.lib,could not run: no pin win_data.64. in)
+	sed 's/timing_type : setup_rising;/timing_type : setup_falling;/' $(MEASURE_VIEW_IN) > $(MEASURE_SELFTEST)/view_without_setup.lib
+	$(call measure_case,budget_view_no_setup,measure-budget-view MEASURE_VIEW_IN=$(MEASURE_SELFTEST)/view_without_setup.lib \
+	  MEASURE_VIEW_OUT=$(MEASURE_SELFTEST)/budget_view_no_setup/gsdf_part_slow.lib,could not run: no setup constraint on )
 	awk '/^\*D_NET/ && nets++ { exit } { print }' $(MEASURE_PART_SPEF) > $(MEASURE_SELFTEST)/one_net.spef
 	$(call measure_case,flat_partition_one_net,measure-flat-func-ss MEASURE_PARASITICS=spef \
 	  MEASURE_PART_SPEF=$(MEASURE_SELFTEST)/one_net.spef,could not run: [0-9]+ nets with loads have no or only part)

@@ -31,6 +31,9 @@ DRT = "5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
 FINISH = "6_1_fill.odb 6_1_fill.sdc 6_final.sdc {PART_WORK}/logs/asap7/gsdf_part/base/6_report.log \
   6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds"
 
+# the budget view that the top's ECO times the partitions by, and the scripts it sources
+BUDGET_VIEW = [f"flow/measure/{name}.tcl" for name in ["budget_view", "common", "budgets", "flat_load", "annotation"]]
+
 # stages and checks in order: an entry with outputs is a stage, redone when its inputs change;
 # every other entry runs each time
 STAGES = [
@@ -76,9 +79,11 @@ STAGES = [
 
     # the timing ECO on the routed top, by flow/eco, whose database the final stage finishes
     {"name": "top-eco", "run": ["top-eco"], "follows": "top-route",
-     "inputs": TOP + ["flow/eco/eco.mk", "flow/eco/eco.tcl"], "rules": ["flow/gsdf_top/top.mk top-eco"],
-     "variables": ["TOP_ORFS", "ECO_*", "TOP_ECO_*"],
-     "programs": PROGRAMS, "outputs": ["{TOP_ECO_OUT}/eco.odb", "{TOP_ECO_OUT}/eco.v",
+     "inputs": TOP + ["flow/eco/eco.mk", "flow/eco/eco.tcl", "constraints/gsdf_part_func.sdc",
+                      "flow/measure/partition_budgets.tsv"] + BUDGET_VIEW,
+     "rules": ["flow/gsdf_top/top.mk top-eco", "flow/measure/measure.mk measure-budget-view"],
+     "variables": ["TOP_ORFS", "ECO_*", "TOP_ECO_*", "MEASURE_*"],
+     "programs": PROGRAMS + ["sta"], "outputs": ["{TOP_ECO_OUT}/eco.odb", "{TOP_ECO_OUT}/eco.v",
                                        "{TOP_ECO_RESULTS}/5_route.sdc", "{TOP_ECO_RESULTS}/5_route.odb"]},
 
     # the final views by the links that top-final makes, whichever flow variant holds them

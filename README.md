@@ -12,7 +12,7 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
-Release 1.0 is the commit that carries this page. Both levels are signed
+Release 1.0 is commit a539c65 (tag `v1.0`). Both levels are signed
 off: in run R1, one `make signoff` on a clean clone of 033f72c, the whole
 `signoff` run says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`, and so
 does `signoff run signoff/NAME.toml --release` at each level. One of the
@@ -123,6 +123,21 @@ without a colon):
   which is no basis for balancing the chip's clock; the integration notes
   give the measured arrivals instead.
 
+Since release 1.0 (not yet run by `make signoff`):
+- The top's ECO stage times the partitions by a budget view of the
+  partition's slow corner (`make measure-budget-view`, ECO stage section
+  "Partition budgets"): each port that the budget table judges in func is
+  held to the time that the partition alone is given or must deliver by.
+  One trial round with it on T13's third-round database (run record,
+  "Trial B") took every port within its budget (worst window input
+  283.2 ps against 331.5 ps) and passed the flat check at SS and FF.
+- A wire step after the slew repair buffers loads that their wire leaves
+  over 288 ps on the extraction, which `repair_design` does not see by its
+  wire model (section "Wire slew"; "Trial C": the one pin near its limit
+  buffered, no slew violation, but hold -2.1 ps at FF after that round).
+- The next `make signoff` redoes `top-eco` and every entry after it, about
+  4.5 h on 8 threads.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -206,6 +221,7 @@ Other targets:
 | `make scan-flush`, `scan-flush-broken` | scan flush of the final netlists at 100 MHz in shift mode; the broken chain that must fail |
 | `make fourstate-rtl`, `fourstate-netlist`, `fourstate-selftest` | four-state simulation (Icarus) of both levels after reset: no valid, ready, response or `scan_out` unknown; and its failing bad inputs |
 | `make measures`, `measure-selftest` | the project's own measures in `runs/measures/` (flat timing and partition budgets in both modes, clock arrival, insertion delay, utilization, channels, SLVT), and their failing bad inputs |
+| `make measure-budget-view` | the partition's slow view with its judged ports held to their budgets, which the top's ECO stage times the partitions by |
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
 | `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
