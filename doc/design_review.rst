@@ -119,21 +119,21 @@ report does not exist yet or has not passed.
      - budgets count from the mean clock arrival at the port registers; the
        port registers are kept within the allowed spread
      - signoff timing at each level; flat timing run
-     - open. Partition: port registers within 26.7 ps of their mean arrival
-       against 46.9 ps (run P5, sign-off check ``clocks``); top: within
-       41.6 ps at SS (run T11; 57.9 ps on T5, where a weak balance buffer
-       drove two tile SRAMs). Across the levels each partition's registers
-       lie 11.2 to 53.3 ps after the top's mean at SS (run T11, ``make
-       measure-clock``). The flat budget check of T11 (``make
+     - open. Partition: port registers within 28.2 ps of their mean arrival
+       against 46.9 ps (run P6, sign-off check ``clocks``); top: within
+       36.6 ps at SS (run R1). Across the levels each partition's registers
+       lie 28.0 to 58.3 ps after the top's mean at SS (run R1, ``make
+       measure-clock``). The flat budget check of R1 (``make
        measure-flat``), by port group and mode (Integration notes, section
-       Port budgets and insertion delay), finds at SS in func ``op_last``
-       of ``u_part1`` to ``u_part3`` at 307.8 to 546.9 ps, ``op_valid`` of
-       ``u_part2`` and ``u_part3`` at 334.8 and 429.0 ps and ``win_data``
-       and ``win_addr`` bits of ``u_part1`` and ``u_part2`` at up to 328.9 ps
-       against 300 ps, and the result outputs' minimum of ``u_part0``,
-       ``u_part1`` and ``u_part2`` down to -39.3 ps at SS and -16.5 ps at FF
-       against 0; in shift the scan pins exceed their 2,000 ps by 63 to
-       244 ps, behind the top's own 2,000 ps
+       Port budgets and insertion delay), passes in shift and at FF, and
+       finds at SS in func 23 ports over their 300 ps: window inputs of
+       ``u_part0`` to ``u_part2`` up to 331.5 ps, two configuration inputs
+       of ``u_part1`` (321.5 ps) and one of its result outputs (309.1 ps).
+       T11's misses on ``op_last``, ``op_valid``, the result outputs'
+       minimum and the scan pins are gone. The top's ECO stage now times the
+       partitions by their budgets (ECO stage, section Partition budgets);
+       a trial round of it on T13's top brought every port within its
+       budget, and no ``make signoff`` run has used it yet
    * - SR-1
      - the origin can only be written in a gap of about 480 ns during a
        refill, otherwise buffered groups use the new field with the old
