@@ -119,21 +119,18 @@ report does not exist yet or has not passed.
      - budgets count from the mean clock arrival at the port registers; the
        port registers are kept within the allowed spread
      - signoff timing at each level; flat timing run
-     - open. Partition: port registers within 28.2 ps of their mean arrival
-       against 46.9 ps (run P6, sign-off check ``clocks``); top: within
-       36.6 ps at SS (run R1). Across the levels each partition's registers
-       lie 28.0 to 58.3 ps after the top's mean at SS (run R1, ``make
-       measure-clock``). The flat budget check of R1 (``make
-       measure-flat``), by port group and mode (Integration notes, section
-       Port budgets and insertion delay), passes in shift and at FF, and
-       finds at SS in func 23 ports over their 300 ps: window inputs of
-       ``u_part0`` to ``u_part2`` up to 331.5 ps, two configuration inputs
-       of ``u_part1`` (321.5 ps) and one of its result outputs (309.1 ps).
-       T11's misses on ``op_last``, ``op_valid``, the result outputs'
-       minimum and the scan pins are gone. The top's ECO stage now times the
-       partitions by their budgets (ECO stage, section Partition budgets);
-       a trial round of it on T13's top brought every port within its
-       budget, and no ``make signoff`` run has used it yet
+     - closed by run R2. Partition: port registers within 28.2 ps of
+       their mean arrival against 46.9 ps (run P6, sign-off check
+       ``clocks``); top: within 34.9 ps at SS (run R2). Across the levels
+       each partition's registers lie 27.8 to 58.3 ps after the top's mean
+       at SS (run R2, ``make measure-clock``). The flat budget check of R2
+       (``make measure-flat``), by port group and mode (Integration notes,
+       section Port budgets and insertion delay), passes in both modes at
+       SS and FF with every judged port within its budget: at SS in func
+       window inputs 294.0 ps at worst, configuration inputs 274.1 ps and
+       result outputs 267.9 ps against 300 ps. In R1, before the top's ECO
+       stage timed the partitions by their budgets (ECO stage, section
+       Partition budgets), 23 ports lay over 300 ps, up to 331.5 ps
    * - SR-1
      - the origin can only be written in a gap of about 480 ns during a
        refill, otherwise buffered groups use the new field with the old

@@ -170,6 +170,16 @@ that extraction passes in func at SS and FF (setup +13.8 ps, hold +7.1 and
 +3.8 ps), and every port lies within its budget: the worst window input is
 283.2 ps (``u_part2``), against 331.5 ps before.
 
+Run R2 (``make signoff`` of 5491557; run record, section "R2") made the
+stage's four rounds with the view from the routed top. On the view that top
+read -40.4 ps of setup at SS, where the abstract reads -30.8 ps. The rounds
+gave -40.8, -15.8, -1.6 and +14.8 ps at SS and +3.2 ps of hold at FF after
+the last; the fourth round was clean. The sign-off of that top, which reads
+the abstract, gave setup +15.8 ps at SS and hold +3.1 ps at FF, and the flat
+check found every port within its budget: window inputs 294.0 ps at worst
+(``u_part1/win_data[106]``), configuration inputs 274.1 ps and result
+outputs 267.9 ps.
+
 Wire slew
 ~~~~~~~~~
 
@@ -183,7 +193,10 @@ over ``ECO_WIRE_SLEW`` (288 ps at SS, 10% under the kit's 320 ps) and puts
 the loads of its net that lie nearer the worst load than the driver behind
 a new ``ECO_WIRE_BUFFER`` (``BUFx6f``) halfway between the driver and their
 centre. On Trial B's database it buffered that net and one scan output net
-(304.7 ps), and the resizer's estimate then read no slew violation.
+(304.7 ps), and the resizer's estimate then read no slew violation. In
+run R2 it buffered 36 loads in round 1 (32 before the second repair, 4 after
+it) and none in rounds 2 to 4; the final top's worst slew slack on the ECO's
+extraction was 10.3 ps, and sign-off read no pin over its limit.
 
 Margins
 ~~~~~~~
@@ -245,5 +258,7 @@ with ``FAIL worst slack max slew from -171.0 to -436.2 ps`` (the first
 version of the repair step), and the first round of the ``make signoff``
 run of f1b690f with ``FAIL worst slack slow max from -30.8 to -41.4 ps;
 worst slack fast min from 4.1 to -0.7 ps``. The exits for router violations
-left and an open net have not been seen to fire, nor has
-``ECO_ALLOW_WORSE`` run.
+left and an open net have not been seen to fire. ``ECO_ALLOW_WORSE`` let
+round 1 through in runs R1 (-30.8 to -41.4 ps at SS, +4.1 to -0.7 ps at FF)
+and R2 (-40.4 to -40.8 ps, +4.1 to -3.4 ps), and the later rounds repaired
+both.

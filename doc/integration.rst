@@ -6,24 +6,29 @@ kinematics unit (west), the optimizer (east) and the memory fabric (north).
 Ports and registers are specified in the Graftonite-SDF interface; formats,
 latencies, floorplan, clocks and test in the Graftonite-SDF specification.
 
-Every figure below comes from the final databases of run R1 (top) and run
+Every figure below comes from the final databases of run R2 (top) and run
 P6 (partition), described in the run record (Runs, sections P6, T13 and
-"R1: the release run, make signoff of 033f72c"), unless its paragraph names
-another source. P6 is the partition that ``make signoff`` built on a clean
-clone of commit 3fc259b. R1 is the ``make signoff`` run of commit 033f72c.
-Its stages up to the top's final stage had unchanged inputs and were
-skipped by their stamps: the partition's stages are P6's, the top's up to
-its detailed route are T13's, and the top's ECO stage and final stage were
-built by the ``make signoff`` run of dd22d69 in the same clone, whose ECO
-stage ran four rounds from the routed top. R1 then ran the whole sign-off
-run of each level and the project's own checks. The partition's sign-off
-run, on P6's databases, says SIGNOFF PASS, as it did in P6. The top's says
-SIGNOFF PASS with 29 checks passing: setup passes by +14.9 ps at SS and
-hold by +2.3 ps at FF. Of the run's 35 stages one fails, ``measures``, on
-the flat check of the partition's port budgets, so ``make signoff`` ends
-with an error; section Open items lists that and what else is open. The
-views were made by ``make views`` in R1 and ``runs/views.txt`` lists them;
-the pin tables are those that ``make views-pins`` gives on them.
+"R2: make signoff of 5491557, the partitions timed by their budgets"),
+unless its paragraph names another source. P6 is the partition that
+``make signoff`` built on a clean clone of commit 3fc259b. Release 1.0
+(commit a539c65) gave the figures of run R1, the ``make signoff`` run of
+commit 033f72c (Runs, section "R1: the release run, make signoff of
+033f72c"); the figures are now R2's. R2 is one ``make signoff`` run of
+commit 5491557 on a clean clone. Its stages up to the top's detailed route
+had the same inputs as R1's and were skipped by their stamps: the
+partition's stages are P6's, and the top's up to its detailed route are
+T13's. Its ECO stage ran four rounds from the routed top and timed the
+partitions by their budget view (ECO stage, section Partition budgets): on
+that view setup at SS went from -40.4 ps before the first round to +14.8 ps
+after the fourth. Its final stage made a new final top. R2 then ran the
+whole sign-off run of each level and the project's own checks. The
+partition's sign-off run, on P6's databases, says SIGNOFF PASS, as it did
+in P6. The top's says SIGNOFF PASS with 29 checks passing: setup passes by
++15.8 ps at SS and hold by +3.1 ps at FF. All 35 stages of the run pass, 13
+of them skipped as unchanged, so ``make signoff`` ends without an error;
+section Open items lists what is still open. The views were made by
+``make views`` in R2 from its final databases, and ``runs/views.txt`` lists
+them; the pin tables are those that ``make views-pins`` gives on them.
 
 Hand-off views
 --------------
@@ -346,7 +351,7 @@ so that every rising edge of ``ctrl_clk`` coincides with one of
 ``core_clk``. The block has no synchronizers between the two and times every
 path between them as a synchronous path. Inside the block the ``ctrl_clk``
 registers are levelled to the ``core_clk`` registers: in the flat measure of
-R1 at SS their mean arrival is 537.9 ps against 512.3 ps
+R2 at SS their mean arrival is 530.9 ps against 514.4 ps
 (``runs/measures/clock-ss.txt``). The constraints give both clock ports an
 ideal edge at time 0, so any skew between the two pins at the boundary, and
 any jitter, comes out of the 28 ps setup and 10 ps hold uncertainty of the
@@ -354,8 +359,8 @@ constraints.
 
 Each port is timed against one clock: the AXI4-Lite ports against
 ``ctrl_clk`` and every other port against ``core_clk`` (section Top-level
-port budgets). The clock pins load the chip's clock net with 14.8 fF
-(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views of R1
+port budgets). The clock pins load the chip's clock net with 13.9 fF
+(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views of R2
 give.
 
 ``rst_n`` is active low and synchronous to ``core_clk``; both its edges are
@@ -416,11 +421,12 @@ delay). The budgets are those of ``constraints/gsdf_top_func.sdc``:
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that
 every output drives 10 fF. The timing views time each input at 100 ps of
 slew and carry 100 ps as each input's slew limit (section Timing views).
-In R1's SS view the inputs load their drivers with 0.6 to 37.3 fF, 3.8 fF
-on average. The largest loads are on ``traj_in`` (up to 37.3 fF),
-``scan_in`` (up to 25.3 fF), ``pose_tag`` and ``pose_data`` (up to
-11.9 fF), ``pose_valid`` (6.8 fF) and ``rst_n`` (6.4 fF), whose pins are
-joined to their first cell, a port buffer or a hold buffer, by long wires.
+In R2's SS view the inputs load their drivers with 0.6 to 36.8 fF, 3.8 fF
+on average. The largest loads are on ``traj_in`` (up to 36.8 fF),
+``scan_in`` (up to 25.5 fF), ``pose_tag`` (up to 12.2 fF), ``pose_data``
+(up to 11.7 fF), ``rst_n`` (6.4 fF) and ``pose_valid`` (5.9 fF), whose pins
+are joined to their first cell, a port buffer or a hold buffer, by long
+wires.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0; the
 constraints hold them there. In the shift mode (``gsdf_top_shift.sdc``) both
@@ -433,12 +439,12 @@ Port budgets and insertion delay
 Every port budget counts from the mean clock arrival at the block's own port
 registers. The clock insertion delay from the ``core_clk`` pin to those
 registers is therefore not part of a budget, and the integrator must balance
-the chip's clock to it. In R1 the mean arrival that the budgets count from,
-the mean over the top's registers, is 512.3 ps at SS and 304.7 ps at FF on
-``core_clk``, and 537.9 ps and 298.8 ps on ``ctrl_clk``
+the chip's clock to it. In R2 the mean arrival that the budgets count from,
+the mean over the top's registers, is 514.4 ps at SS and 309.1 ps at FF on
+``core_clk``, and 530.9 ps and 294.7 ps on ``ctrl_clk``
 (``make measure-clock``). By group, from the clock port's rising edge to
 the clock pins, midway between early and late arrival, in flat timing of
-R1 with P6's netlist and parasitics in each partition instance
+R2 with P6's netlist and parasitics in each partition instance
 (``make measure-insertion``):
 
 .. list-table::
@@ -451,33 +457,33 @@ R1 with P6's netlist and parasitics in each partition instance
      - FF (ps)
    * - ``core_clk``, the top's registers without a clock gate
      - 3,415
-     - 475.7 to 569.7, mean 514.9
-     - 286.0 to 358.6, mean 303.7
+     - 479.5 to 567.6, mean 517.1
+     - 290.0 to 359.9, mean 308.2
    * - ``core_clk``, the top's registers behind its nine clock gates
      - 2,048
-     - 477.3 to 553.7; the gates' means 481.6 to 551.6
-     - 291.4 to 351.6; the gates' means 292.2 to 349.7
+     - 480.3 to 557.3; the gates' means 484.5 to 555.3
+     - 295.4 to 357.0; the gates' means 296.2 to 355.2
    * - ``core_clk``, the top's SRAM clock pins
      - 6
-     - 522.0 to 576.8, mean 551.8
-     - 312.6 to 359.6, mean 336.2
+     - 521.6 to 578.8, mean 550.7
+     - 315.3 to 363.8, mean 337.8
    * - ``core_clk``, the clock pins of ``u_part0`` to ``u_part3``, at the
        partition's two first clock buffers
      - 4 x 2
-     - means 321.6, 319.5, 338.8, 350.1; each pair within 0.7
-     - means 186.1, 175.6, 202.3, 219.0; each pair within 0.7
+     - means 323.1, 321.3, 340.9, 352.2; each pair within 0.7
+     - means 189.9, 179.8, 206.8, 223.4; each pair within 0.7
    * - ``core_clk``, the registers of ``u_part0`` to ``u_part3``
      - 4 x 2,601
-     - means 542.2, 540.4, 559.5, 570.7; each spread over 49.3 to 49.4
-     - means 317.8, 307.5, 334.1, 350.7; each spread over 38.4 to 38.5
+     - means 543.6, 542.2, 561.6, 572.7; each spread over 49.3 to 49.4
+     - means 321.6, 311.7, 338.5, 355.0; each spread over 38.4 to 38.5
    * - ``ctrl_clk``, registers without a clock gate
      - 146
-     - 532.9 to 555.4, mean 538.5
-     - 292.2 to 306.6, mean 295.7
+     - 525.9 to 548.4, mean 531.4
+     - 288.0 to 302.3, mean 291.5
    * - ``ctrl_clk``, registers behind the eight staging clock gates
      - 256
-     - 525.4 to 570.4; the gates' means 533.9 to 543.8
-     - 290.3 to 320.4; the gates' means 298.2 to 302.8
+     - 518.4 to 563.1; the gates' means 526.8 to 536.7
+     - 286.1 to 316.1; the gates' means 293.9 to 298.5
 
 Each partition's own tree takes 220.5 to 220.9 ps at SS and 131.7 to
 131.9 ps at FF from its clock pin to its registers' mean.
@@ -583,22 +589,22 @@ a functional flop, and toggled in func; since P6 the stitch gates it with
 section Clocks and reset). Both pins connect straight to top ports with no
 register between, so the top's own 375 ps outside its port and the top's
 wires all lie outside the partition's pin, and the partition's 300 ps cannot
-hold: on R1 ``scan_in`` amounts to up to 619.9 ps at SS (``u_part0``).
+hold: on R2 ``scan_in`` amounts to up to 618.4 ps at SS (``u_part0``).
 ``scan_out`` is held at 0 in func and is not timed there; on T11, before the
 gate, it amounted to up to 705.6 ps. The flat slack of these paths, against
 the top's port budgets, judges them in func instead; no constraint carries
 an exception for them. In shift the top keeps 2,000 ps outside its scan
-ports, and its wires come on top before the partition's pins: on R1 the
-scan pins amount to 2,102.5 to 2,313.8 ps at SS, against a flat setup slack
-of +7,162.4 ps in shift. Their shift budget is therefore 3,000 ps.
+ports, and its wires come on top before the partition's pins: on R2 the
+scan pins amount to 2,098.4 to 2,313.0 ps at SS, against a flat setup slack
+of +7,163.0 ps in shift. Their shift budget is therefore 3,000 ps.
 
 The result outputs' minimum is -50 ps: the results must hold 50 ps after
 the partition's mean clock arrival, since the top's result stations stand
 right at the pins and may be clocked later than the partition's registers.
 On T11 the flat check needed 39.3 ps at SS (``u_part0``) and 16.5 ps at FF
-against the earlier minimum of 0, which set the -50 ps. On R1 the results
-change at most 30.0 ps before the partitions' mean clock arrival at SS
-(``u_part0``) and 15.5 ps at FF. The partition of run P6 meets the -50 ps on
+against the earlier minimum of 0, which set the -50 ps. On R2 the results
+change at most 30.2 ps before the partitions' mean clock arrival at SS
+(``u_part0``) and 15.6 ps at FF. The partition of run P6 meets the -50 ps on
 its own with 20.8 ps to spare at FF and 102.4 ps at SS, timed on its final
 netlist and extraction under its functional constraints.
 
@@ -608,16 +614,16 @@ CLK to GCLK arc and the falling edge by one conditional on
 (ENA) + (!ENA * SE). OpenSTA disables the unconditional arc when a constant
 makes that condition true, as ``scan_mode`` at 1 does. On T11, timed with
 the kit's file as it is, 2,304 of the top's 5,862 registers and 660 of each
-partition's 2,601 then had no clock in shift. R1 was not timed that way. As
+partition's 2,601 then had no clock in shift. R2 was not timed that way. As
 the sign-off command does, the check reads a run-time copy of the kit's
 sequential Liberty without that condition. The constraints are unchanged and
 SE stays at 1, so the check confirms the reasons as before, and the func
 figures do not change. It fails when a register or SRAM of the partition
 alone or of any level of the flat design takes no clock on its active edge
 (``make measure-selftest`` stops one gate in ``u_part2`` and one in the
-top). On R1 none is left in either mode at SS or FF: 0 of the top's 5,871
+top). On R2 none is left in either mode at SS or FF: 0 of the top's 5,871
 registers and SRAMs and 0 of each partition's 2,609. In shift the worse of
-each partition's two ``scan_out`` pins lies at 2,194.6 to 2,313.8 ps at SS
+each partition's two ``scan_out`` pins lies at 2,197.2 to 2,313.0 ps at SS
 against 3,000 ps (``make measure-flat-shift-ss``).
 
 Result credits
@@ -761,13 +767,13 @@ pins are their M6 straps, east-west, 0.288 um wide at a pitch of 5.4 um:
 
 The static drop budget is 3% of the supply: 0.5% inside each partition and
 2.5% in the top grid. The sign-off run of P6 measured 0.30% (2.1 mV) in the
-partition and that of R1 1.80% (12.6 mV) in the top grid. The top's figure
+partition and that of R2 1.80% (12.6 mV) in the top grid. The top's figure
 takes both nets as ideal over all their 84 M9 pin shapes: the chip's grid
 must feed every M9 strap along its length, and the drop from the bumps to
 those straps is outside the block's budget. No bump pattern has been
 modelled (section Open items).
 
-The sign-off run of R1 estimated 335.1 mW at TT with the top bench's
+The sign-off run of R2 estimated 335.0 mW at TT with the top bench's
 activity, 308.2 mW of it in the macros: each partition counts with the
 62.53 mW of its own sign-off run (P6), and the SRAMs with what their Liberty
 views and the sign-off configuration state (8 mW a tile SRAM, 4 mW each for
@@ -800,7 +806,7 @@ chains 8 to 10 hold the top's ``core_clk`` registers and chain 11 its
 ``ctrl_clk`` registers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 The scan flops (SDFH) have only an inverted output, so a chain may invert.
 Lengths and inversions come from the scan flush of the final netlists of
-R1 and P6 (``make top-scan-flush``), which shifted every chain unchanged:
+R2 and P6 (``make top-scan-flush``), which shifted every chain unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +855,7 @@ abstract:
 * inputs: a single setup and a single hold value to each clock, timed at
   100 ps of input slew, with 100 ps as each input's slew limit;
 * outputs: clock-to-output delay and slew as tables of the load, 1.44 to
-  92.16 fF for 476 of the 482 outputs with arcs in R1's views; the tables
+  92.16 fF for 476 of the 482 outputs with arcs in R2's views; the tables
   of ``scan_out[1]`` run from 2.88 to 184.32 fF, those of ``scan_out[0]``,
   ``scan_out[6]`` and ``scan_out[7]`` from 5.76 to 368.64 fF, and those of
   ``traj_out[236]`` and ``traj_out[241]`` from 11.52 to 737.28 fF.
@@ -871,13 +877,14 @@ What rests on the partition's abstract
    ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, whose paths start
    or end inside a partition, and the clock-tree values of ``core_clk``
    (below); at SS the worst path of every other port starts and ends at a
-   register of the top. The sign-off run of R1 has its worst setup path at
-   SS on one of these arcs: from ``u_part0`` to ``scan_out[0]``, +14.9 ps.
+   register of the top. The sign-off run of R2 has its worst setup path at
+   SS on one of these arcs: from ``u_part0`` to ``scan_out[0]``, +15.8 ps.
    In the flat design that output is held at 0 in func and is not timed
-   there (section Port budgets and insertion delay). The flat measure of R1
+   there (section Port budgets and insertion delay). The flat measure of R2
    (``make measures``, both netlists and SPEFs) has its worst setup path at
-   SS from ``pose_tag[12]`` into ``u_pose_in/pose_ready``, +15.5 ps, which
-   is the sign-off run's second worst path, at +15.5 ps there too.
+   SS from ``u_win_bcast/root_slot`` into ``u_win_bcast/u_station_west``,
+   +16.2 ps, which is the sign-off run's second worst path, at +16.2 ps
+   there too.
 
 What rests on typical-only SRAM models
    The kit gives its SRAM macros one typical Liberty view, which every corner
@@ -891,40 +898,42 @@ Clock-tree values
    ``max_clock_tree_path`` on each clock pin. For ``core_clk`` these do not
    give the insertion delay to the block's registers: the tree's sinks
    include the partitions' clock pins, which lead the registers by the
-   partitions' own insertion delay. In R1's views the minimum lies above the
-   maximum at both corners: at SS the view reads 434.0 ps (minimum) and
-   315.7 ps (maximum) for a rising edge, and at FF 271.5 and 206.8 ps, where
-   the flat measure puts the top's ``core_clk`` registers at 475.7 to
-   569.7 ps (SS) and 286.0 to 358.6 ps (FF) (``runs/measures/clock-ss.txt``,
+   partitions' own insertion delay. In R2's views the minimum lies above the
+   maximum at both corners: at SS the view reads 441.9 ps (minimum) and
+   322.9 ps (maximum) for a rising edge, and at FF 276.7 and 212.8 ps, where
+   the flat measure puts the top's ``core_clk`` registers at 479.5 to
+   567.6 ps (SS) and 290.0 to 359.9 ps (FF) (``runs/measures/clock-ss.txt``,
    ``clock-ff.txt``). Balance the chip's clock to the figures of section
    Port budgets and insertion delay, not to these values.
 
 Open items
 ----------
 
-From the sign-off runs of R1: none. Both levels say SIGNOFF PASS. The top
-meets setup by +14.9 ps at SS and hold by +6.9 ps at SS and +2.3 ps at FF,
-and no pin is over its slew or capacitance limit; the nearest,
-``u_win_bcast/_0769_/B``, has 318.1 ps of slew at SS against 320 ps.
+From the sign-off runs of R2: none. Both levels say SIGNOFF PASS. The top
+meets setup by +15.8 ps at SS and hold by +10.0 ps at SS and +3.1 ps at FF,
+and no pin is over its slew or capacitance limit; the nearest to its slew
+limit, the partition input ``u_part2/win_data[190]``, has 88.9 ps of slew at
+SS against 100 ps.
 
-From the project's own measures:
-
-* Flat timing of R1 (``make measures``): in func at SS setup +15.5 ps and
-  hold +6.9 ps, at FF hold +2.3 ps; shift passes at SS and FF. The one set
-  of partition budgets still breaks in func at SS, against 300 ps, in five
-  groups: on window inputs of ``u_part0`` (310.1 ps at ``win_data[25]``,
-  1 of 266 ports), ``u_part1`` (331.5 ps at ``win_data[64]``, 11 ports)
-  and ``u_part2`` (314.6 ps at ``win_data[19]``, 8 ports), on two
-  configuration inputs of ``u_part1`` (321.5 ps at ``cfg_margin[11]``,
-  306.3 ps at ``cfg_origin_y[1]``) and on one result output of ``u_part1``
-  (309.1 ps at ``part_res_data[106]``). The check fails on these groups,
-  and with it the ``measures`` stage of R1. Their cause has not been read.
+From the project's own measures: none. The flat timing of R2
+(``make measures``) passes in func at SS (setup +16.2 ps, hold +10.0 ps) and
+at FF (hold +3.1 ps), and in shift at SS and FF. Every partition port that
+it judges lies within its group's budget at all four places. In func at SS
+the worst of each group, against 300 ps, is 294.0 ps on the window inputs
+(``u_part1``, ``win_data[106]``), 274.1 ps on the configuration inputs
+(``u_part3``, ``cfg_margin[1]``), 270.1 ps on the operand inputs
+(``u_part2``, ``op_pose[173]``), 267.9 ps on the result outputs
+(``u_part1``, ``part_res_data[65]``) and 254.4 ps on reset (``u_part2``).
+The result outputs change at most 30.2 ps (SS) and 15.6 ps (FF) before the
+partitions' mean clock arrival, against the -50 ps minimum. The
+``measures`` stage of R2 passes.
 
 For the integrator:
 
-* The views come from the signed-off databases of R1 and P6, and so does
-  the bus plan (Bus plan), which ``make bus-plan`` made from R1's final top.
-  R1's ``gsdf_top.lef`` is byte for byte the same as T13's.
+* The views come from the signed-off databases of R2 and P6, and so does
+  the bus plan (Bus plan), which ``make bus-plan`` made from R2's final top.
+  R2's ``gsdf_top.lef`` is byte for byte the same as R1's, which was the
+  same as T13's.
 * The SRAM macros have no layout and one typical Liberty view each; their
   timing, power and static drop are estimates.
 * The static drop of the top grid assumes ideal supplies on every M9 pin

@@ -12,50 +12,47 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
-Release 1.0 is commit a539c65 (tag `v1.0`). Both levels are signed
-off: in run R1, one `make signoff` on a clean clone of 033f72c, the whole
-`signoff` run says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`, and so
-does `signoff run signoff/NAME.toml --release` at each level. One of the
-project's own checks fails in R1: the flat check of the partition budgets
-(below, and `signoff/pending`), so `make signoff` as a whole ends with
-FAIL on its `measures` entry.
+Release 1.1 (tag `v1.1`) is signed off, and its figures come from run
+R2, one `make signoff` on a clean clone of commit 5491557: the whole
+`signoff` run says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`, so does
+`signoff run signoff/NAME.toml --release` at each level, and every check of
+the project's own passes, the flat check of the partition budgets included
+(`make signoff`: PASS, 35 of 35 entries). Release 1.0 (commit a539c65, tag
+`v1.0`, run R1) missed that one check.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6, signed off again in R1 |
-| Core clock, top | as above | setup +14.9 ps (SS), hold +2.3 ps (FF), +6.9 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks | R1 (`runs/signoff_gsdf_top.txt`) |
-| Core clock, flat across the levels | as above | func: setup +15.5 ps and hold +6.9 ps (SS), hold +2.3 ps (FF); shift: setup +7,162.4 ps, hold +6.9 ps (SS) and +2.3 ps (FF) | R1, `make measures` |
-| Partition budgets, one set for four places | flat timing in both modes | fails in func at SS on 23 ports: window inputs up to 331.5 ps (`u_part1/win_data[64]`; 20 ports of three partitions), two configuration inputs (321.5 ps) and one result output (309.1 ps) against 300 ps; shift and FF pass | R1 with P6, `make measures` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R1, `make fourstate-rtl`, `fourstate-netlist` |
+| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6, signed off again in R2 |
+| Core clock, top | as above | setup +15.8 ps (SS), hold +3.1 ps (FF), +10.0 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks | R2 (`runs/signoff_gsdf_top.txt`) |
+| Core clock, flat across the levels | as above | func: setup +16.2 ps and hold +10.0 ps (SS), hold +3.1 ps (FF); shift: setup +7,163.0 ps, hold +10.0 ps (SS) and +3.1 ps (FF) | R2, `make measures` |
+| Partition budgets, one set for four places | flat timing in both modes | every judged port of the four partitions within its budget; worst against 300 ps: window inputs 294.0 ps (`u_part1/win_data[106]`), configuration inputs 274.1 ps, operand inputs 270.1 ps, result outputs 267.9 ps | R2 with P6, `make measures` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R2, `make fourstate-rtl`, `fourstate-netlist` |
 | Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist |
 | Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R1 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; R1 gatesim |
-| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R1, `make scan-flush` |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R2 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; R2 gatesim |
+| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R2, `make scan-flush` |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,150 final | P6 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,624 final with the trees, repeaters and hold buffers | R1 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,503 final with the trees, repeaters and hold buffers | R2 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P6, `make measure-utilization` |
-| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R1, P6 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | R1, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 14.8% | P6, R1, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R1 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 36.6 ps | P6, R1 |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R1 sign-off runs |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R1 sign-off runs |
-| CI time | about 20 minutes | 563 s, 14 of 14 steps | `make ci` on a clean clone of 033f72c with this page's changes to the flow and documents copied in, 4 cores, beside the release run |
+| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R2, P6 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | R2, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 15.1% | P6, R2, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R2 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R2 |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R2 sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R2 sign-off runs |
+| CI time | about 20 minutes | CI_ROW |
 
-R1 (`runs/runs.rst`, section "R1") started at dd22d69 on a clean clone
-with the build folder of the T13 run: the stages up to the top's detailed
-route had unchanged inputs and were skipped by their stamps (the times
-below say where each was built), and the top's ECO stage (four rounds) and
-final stage ran in it. Its first sign-off of the top failed only because
-the row `gsdf_top:slack` of `signoff/pending` had nothing left to fail
-under; 033f72c removes that row and nothing else, and `make signoff` run
-again on it skipped every stage by its stamp and ran both sign-off runs
-and every check. The table, `runs/signoff.csv`, the excerpts and the
-layout picture come from that pass, at 033f72c. The partition's layout
-figures are those of run P6 (the partition stages of `make signoff` on a
-clean clone of 3fc259b), whose databases R1 signed off again.
+R2 (`runs/runs.rst`, section "R2") ran on the clone and build folder of
+R1, brought to 5491557: the stages up to the top's detailed route had
+unchanged inputs and were skipped by their stamps (the times below say
+where each was built), and the top's ECO stage (four rounds, now timing
+the partitions by their budget view) and every entry after it ran in it.
+The table, `runs/signoff.csv`, the excerpts and the layout picture come
+from R2, at 5491557. The partition's layout figures are those of run P6
+(the partition stages of `make signoff` on a clean clone of 3fc259b), whose
+databases R2 signed off again.
 
 ## State
 
@@ -83,19 +80,26 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
-- Both levels signed off by one `make signoff` (R1): SIGNOFF PASS for
+- Both levels signed off by one `make signoff` (R2): SIGNOFF PASS for
   `gsdf_part` (28 checks pass) and `gsdf_top` (29 checks pass) in `func`
   and `shift` at SS, TT and FF, and with `--release` at each level. The
-  top's ECO stage took setup at SS from -30.8 ps on the routed top to
-  +15.0 ps in four rounds, hold to +2.4 ps at FF and its 66 slew pins to
-  none.
-- The project's own checks on R1's final databases, except the one below:
-  flat timing in both modes at SS and FF, the clock arrival across the
-  levels, the scan flush of every chain of both levels and the broken-chain
-  case, the four-state check of both levels' RTL and final netlists, the
-  netlist simulation figures, utilization, channels, SLVT share, the bus
-  plan (`doc/bus_plan.rst`, generated from R1) and the hand-off views
-  (`runs/views.txt`).
+  top's ECO stage took setup at SS from -40.4 ps on the routed top, as the
+  partitions' budget view times it, to +14.8 ps in four rounds, hold to
+  +3.2 ps at FF and its 66 slew pins to none.
+- Every check of the project's own on R2's final databases: flat timing in
+  both modes at SS and FF with every partition port within its budget, the
+  clock arrival across the levels, the scan flush of every chain of both
+  levels and the broken-chain case, the four-state check of both levels'
+  RTL and final netlists, the netlist simulation figures, utilization,
+  channels, SLVT share, the bus plan (`doc/bus_plan.rst`, generated from R2)
+  and the hand-off views (`runs/views.txt`), each with its failing cases.
+- The partition budgets across the levels: the top's ECO stage times the
+  partitions by a budget view of the partition's slow corner
+  (`make measure-budget-view`, ECO stage section "Partition budgets"), in
+  which each port that the budget table judges in func is held to the time
+  that the partition alone is given or must deliver by. In R1, timed by the
+  abstract, the top had spent the slack inside the partition, and 23 ports
+  lay over 300 ps (window inputs up to 331.5 ps).
 - The partition by the committed flow (run P6), its abstract (LEF and one
   Liberty view a corner, each in a session of its own, timed at 100 ps of
   input slew, which its inputs carry as their limit), and its budgets as one
@@ -107,36 +111,17 @@ Closed:
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
-Open (each miss is a row of `signoff/pending`; the project's own under keys
-without a colon):
-- The partition budgets in flat timing (row `flat`): in func at SS 23 ports
-  lie over the budget table's 300 ps, window inputs up to 331.5 ps
-  (`u_part1/win_data[64]`), configuration inputs up to 321.5 ps and one
-  result output at 309.1 ps. Their paths have about 330 ps of slack: the
-  top's timing reads the partition by its abstract, which lets the top spend
-  the slack inside the partition, and the window station's data leave
-  through two `BUFx2` placement buffers, the first driving 26.4 fF at
-  176.8 ps of slew. This is the one own check that fails in R1, and with it
-  the `measures` entry of `make signoff`.
+Open (each miss would be a row of `signoff/pending`; the list has none):
 - The timing views: the top's Liberty views carry the tree's clock
   insertion as the timer computes it through the partitions' clock pins,
   which is no basis for balancing the chip's clock; the integration notes
   give the measured arrivals instead.
-
-Since release 1.0 (not yet run by `make signoff`):
-- The top's ECO stage times the partitions by a budget view of the
-  partition's slow corner (`make measure-budget-view`, ECO stage section
-  "Partition budgets"): each port that the budget table judges in func is
-  held to the time that the partition alone is given or must deliver by.
-  One trial round with it on T13's third-round database (run record,
-  "Trial B") took every port within its budget (worst window input
-  283.2 ps against 331.5 ps) and passed the flat check at SS and FF.
-- A wire step after the slew repair buffers loads that their wire leaves
-  over 288 ps on the extraction, which `repair_design` does not see by its
-  wire model (section "Wire slew"; "Trial C": the one pin near its limit
-  buffered, no slew violation, but hold -2.1 ps at FF after that round).
-- The next `make signoff` redoes `top-eco` and every entry after it, about
-  4.5 h on 8 threads.
+- No `make signoff` has run from an empty build folder. R1 and R2 resumed
+  from stamps that earlier runs of the same inputs wrote; by the sum of the
+  stage times such a run takes about 8.7 h on 8 threads.
+- The sign-off of the top times the partitions by their abstract. The
+  budget view, which is stricter on 688 ports, is read only by the ECO
+  stage and, through the flat check, by `make measures`.
 
 ## Layout of the repository
 
@@ -191,7 +176,7 @@ from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
 check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
 is not run again (`doc/rebuild.rst`). Its stages took, on 8 threads
-(`build/signoff_run/summary.txt` of R1; the stages that R1 skipped by their
+(`build/signoff_run/summary.txt` of R2; the stages that R2 skipped by their
 stamps with the time and commit of the run that built them):
 
 | Stage | Time | Stage | Time |
@@ -202,9 +187,9 @@ stamps with the time and commit of the run that built them):
 | `part-cts` | 1.3 min (3fc259b) | `top-cts` | 3.7 min (da1ffe3) |
 | `part-route` | 15.4 min (3fc259b) | `top-grt` | 96.4 min (d0e6fee) |
 | `part-final` | 2.3 min (3fc259b) | `top-route` | 66.6 min (d0e6fee) |
-| `top-abstract` | 1.0 min (3fc259b) | `top-eco` | 198.6 min, four rounds of 69, 40, 45 and 48 min (R1) |
-| `signoff-part` | 4.7 min (R1) | `top-final`, `signoff-top` | 5.5 and 20.9 min (R1) |
-| own checks after `signoff-top` | 48 min (R1) | whole run from an empty build folder | about 8.4 h, by the sum |
+| `top-abstract` | 1.0 min (3fc259b) | `top-eco` | 209.5 min, four rounds of 71, 48, 46 and 43 min (R2) |
+| `signoff-part` | 5.0 min (R2) | `top-final`, `signoff-top` | 5.1 and 22.0 min (R2) |
+| own checks after `signoff-top` | 53 min (R2) | whole run from an empty build folder | about 8.7 h, by the sum |
 
 Other targets:
 
@@ -249,7 +234,12 @@ Other targets:
   against the bars, which pass: partition 28 of 30 and 20 of 20, top 27 of 30
   and 18 of 20.
 - Counter saturation at 2^32 and a clearing write that meets an increment in
-  the same cycle are not tested.
+  the same cycle are not tested. On the second, the interface's access rules
+  say that the write wins and the increment of that cycle is lost, while the
+  RTL (`gsdf_pose_in`, `gsdf_reduce`) adds the increment of the clearing
+  cycle to the cleared count, so it is kept. This was found by reading the
+  RTL; no bench or proof has decided it, and neither the RTL nor the text
+  has been changed.
 - For ENABLE cleared in mid-stream, the top bench accepts any prefix of the
   results and checks only that no group issues after the write's cycle plus
   2. Groups around a mid-sweep refill are checked against their contents and
