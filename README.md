@@ -42,7 +42,7 @@ the project's own passes, the flat check of the partition budgets included
 | Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R2 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R2 sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R2 sign-off runs |
-| CI time | about 20 minutes | CI_ROW |
+| CI time | about 20 minutes | 598 s, 14 of 14 steps | `make ci` on a clean clone of 2d65ccc, `CI_CORES=6`, beside the release sign-off run of the top |
 
 R2 (`runs/runs.rst`, section "R2") ran on the clone and build folder of
 R1, brought to 5491557: the stages up to the top's detailed route had
@@ -166,9 +166,8 @@ netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
 side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of 033f72c with the flow and document changes of this page
-copied in, with `CI_CORES=4` beside the release run, it passed 14 of 14
-steps in 563 s. It writes the partition abstract into `build/`, so run it in
+clean clone of 2d65ccc, with `CI_CORES=6` beside the release sign-off run
+of the top, it passed 14 of 14 steps in 598 s. It writes the partition abstract into `build/`, so run it in
 a clean clone, not in a tree whose `build/` holds a final partition.
 
 `make signoff` rebuilds every result from the committed files, both levels
