@@ -27,6 +27,16 @@ def text_digest(text):
     return hashlib.sha256(text.encode()).hexdigest()
 
 
+# the checkout's folder, which a stamp holds as "." so that a clone elsewhere keeps its stamps
+ROOTS = sorted({os.getcwd(), os.path.realpath(os.getcwd())}, key=len, reverse=True)
+
+
+def portable(text):
+    for root in ROOTS:
+        text = re.sub(re.escape(root) + r"(?=/|\s|'|\"|$)", ".", text)
+    return text
+
+
 def path_digest(path):
     if os.path.isfile(path):
         return file_digest(path)
@@ -139,7 +149,7 @@ class Flow:
         present, missing = self.outputs(stage, self.values(referenced(stage)))
         if missing:
             return None
-        return text_digest("\n".join(f"{path} {file_digest(path)}" for path in present))
+        return text_digest("\n".join(f"{portable(path)} {file_digest(path)}" for path in present))
 
     # inputs of a stage, by name
     def inputs(self, stage):
@@ -149,18 +159,18 @@ class Flow:
             path = expand(pattern, values)
             matches = sorted(glob.glob(path)) if re.search(r"[*?[]", path) else [path]
             for match in matches:
-                inputs[match] = path_digest(match)
+                inputs[portable(match)] = path_digest(match)
                 if match.endswith(".tcl") and os.path.isfile(match):
                     for script in sourced(match, []):
-                        inputs[script] = path_digest(script)
+                        inputs[portable(script)] = path_digest(script)
             if not matches:
-                inputs[path] = "no file"
+                inputs[portable(path)] = "no file"
         for rule in stage.get("rules", []):
             makefile, target = rule.split()
             inputs[f"rule {target} in {makefile}"] = rule_digest(makefile, target)
         for pattern in stage.get("variables", []):
             for name in sorted(name for name in values if fnmatch.fnmatchcase(name, pattern)):
-                inputs[f"variable {name}"] = values[name]
+                inputs[f"variable {name}"] = portable(values[name])
         for name in stage.get("programs", []):
             inputs[f"program {name}"] = program_digest(name)
         if stage.get("follows"):

@@ -6,8 +6,12 @@ TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 TOP_REPO ?= $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-# sources: the top's RTL; gsdf_part is a black box by its Liberty view
-TOP_RTL_FILES ?= $(sort $(wildcard $(TOP_REPO)/rtl/top/*.v $(TOP_REPO)/rtl/common/*.v))
+# sources: the top's RTL; gsdf_part is a black box by its Liberty view. The layout of
+# release 1.1, which the counter change order patches, is built from the 1.1 units in
+# rtl/base, taken in their places in the list; the change order passes the present RTL
+TOP_BASE_RTL = $(wildcard $(TOP_REPO)/rtl/base/*.v)
+TOP_RTL_FILES ?= $(foreach file,$(sort $(wildcard $(TOP_REPO)/rtl/top/*.v $(TOP_REPO)/rtl/common/*.v)),\
+  $(or $(filter %/$(notdir $(file)),$(TOP_BASE_RTL)),$(file)))
 export VERILOG_FILES = $(TOP_RTL_FILES)
 export SDC_FILE = $(TOP_REPO)/constraints/gsdf_top_func.sdc
 export SYNTH_HIERARCHICAL = 1

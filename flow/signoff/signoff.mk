@@ -37,8 +37,8 @@ stage-variables:
 	@:$(foreach name,$(stage_names) $(stage_matches),$(info $(name)=$($(name))))
 
 # flow/stage.py on the three stages of tests/cases/stage. Copies of it that leave the dates
-# alone, hash no file content or do not age the outputs of a stage to redo must run the first
-# case and fail the named one. The dots in the edits stand for commas, at which call would split.
+# alone, hash no file content, do not age the outputs of a stage to redo or keep the checkout's
+# folder in the stamps must run the first case and fail the named one. The dots in the edits stand for commas, at which call would split.
 STAGE_SELFTEST ?= build/stage_selftest
 stage_broken = sed '$(2)' flow/stage.py > $(STAGE_SELFTEST)/$(1).py && \
   ! cmp -s flow/stage.py $(STAGE_SELFTEST)/$(1).py && \
@@ -53,3 +53,4 @@ stage-selftest:
 	$(call stage_broken,no_dating,s/os.utime(path. ns=(time_ns. time_ns))/pass/,one byte)
 	$(call stage_broken,no_content,s/hashlib.file_digest(source. "sha256")/hashlib.sha256()/,one byte)
 	$(call stage_broken,no_aging,s/os.utime(path. (0. 0))/pass/,changed output)
+	$(call stage_broken,absolute_stamps,s/^ROOTS = .*/ROOTS = []/,moved checkout)

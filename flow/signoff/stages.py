@@ -33,6 +33,8 @@ FINISH = "6_1_fill.odb 6_1_fill.sdc 6_final.sdc {PART_WORK}/logs/asap7/gsdf_part
 
 # the budget view that the top's ECO times the partitions by, and the scripts it sources
 BUDGET_VIEW = [f"flow/measure/{name}.tcl" for name in ["budget_view", "common", "budgets", "flat_load", "annotation"]]
+BUDGET_VIEW_VARIABLES = [f"MEASURE_{name}" for name in ["DIR", "WORK", "PART_SDC", "BUDGETS", "LIBERTY_COPIES",
+                         "PART_NETLIST", "PART_SPEF", "LIB_DIR", "SRAM_LIBS", "STA_RUN", "TIMEOUT", "THREADS"]]
 
 # stages and checks in order: an entry with outputs is a stage, redone when its inputs change;
 # every other entry runs each time
@@ -65,7 +67,7 @@ STAGES = [
                  "gsdf_part_fast.sdc", "gsdf_part.gds"]]},
 
     # the top
-    orfs_stage("top-synth", "top-abstract", TOP + ["rtl/top/*.v", "rtl/common/*.v",
+    orfs_stage("top-synth", "top-abstract", TOP + ["rtl/top/*.v", "rtl/base/*.v", "rtl/common/*.v",
                "flow/gsdf_top/synth_keep.tcl"], "top", SYNTH),
     orfs_stage("top-floorplan", "top-synth", TOP + ["flow/gsdf_top/floorplan.tcl", "flow/gsdf_top/pdn.tcl",
                "flow/gsdf_top/stations.tcl", "flow/gsdf_top/scan_swap.tcl"], "top", FLOORPLAN),
@@ -82,7 +84,7 @@ STAGES = [
      "inputs": TOP + ["flow/eco/eco.mk", "flow/eco/eco.tcl", "constraints/gsdf_part_func.sdc",
                       "flow/measure/partition_budgets.tsv"] + BUDGET_VIEW,
      "rules": ["flow/gsdf_top/top.mk top-eco", "flow/measure/measure.mk measure-budget-view"],
-     "variables": ["TOP_ORFS", "ECO_*", "TOP_ECO_*", "MEASURE_*"],
+     "variables": ["TOP_ORFS", "ECO_*", "TOP_ECO_*"] + BUDGET_VIEW_VARIABLES,
      "programs": PROGRAMS + ["sta"], "outputs": ["{TOP_ECO_OUT}/eco.odb", "{TOP_ECO_OUT}/eco.v",
                                        "{TOP_ECO_RESULTS}/5_route.sdc", "{TOP_ECO_RESULTS}/5_route.odb"]},
 

@@ -1,6 +1,7 @@
 THREADS ?= 1
 THIRD_MODE ?= slow
-RESULTS = build/results
+# an absolute path, as ORFS has, which a stamp must not tie to the checkout's folder
+RESULTS = $(CURDIR)/build/results
 
 # stages, with rules by date as in ORFS
 .PHONY: first second third check-result check-marker stage-variables

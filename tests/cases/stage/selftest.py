@@ -131,6 +131,13 @@ check("forced", "with the second stage's stamp deleted, the second and third sta
       stage_run("THREADS=2"), later,
       {"first": "SKIPPED-unchanged", "second": "PASS", "third": "PASS"})
 
+checkout_moved = checkout + "_moved"
+shutil.move(checkout, checkout_moved)
+checkout = checkout_moved
+new_checkout()
+check("moved checkout", "the same checkout and build folder in another folder ran no step",
+      stage_run("THREADS=2"), [], kept)
+
 edit("source/broken", "")
 check("failed check", "a failing check failed the run and the other check still ran",
       stage_run("THREADS=2"), [], dict(kept, **{"check-result": "PASS", "check-marker": "FAIL"}), code=1)

@@ -5,7 +5,7 @@ STAGES = [
     {"name": "first", "run": ["first"], "inputs": ["source/first.txt"], "rules": ["flow.mk first"],
      "programs": ["make"], "outputs": ["build/results/1_first.txt"]},
     {"name": "second", "run": ["second"], "follows": "first", "inputs": ["source/second.txt", "source/settings.txt", "source/second.tcl"],
-     "rules": ["flow.mk second"], "variables": ["THREADS"],
+     "rules": ["flow.mk second"], "variables": ["THREADS", "RESULTS"],
      "outputs": ["build/results/2_1_second.txt", "build/results/2_second.txt"]},
     {"name": "third", "run": ["third"], "follows": "second", "inputs": ["source/third.txt"], "variables": ["THIRD_*"],
      "outputs": ["{RESULTS}/3_third.txt"]},
