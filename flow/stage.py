@@ -256,6 +256,9 @@ def run(flow, out):
     os.makedirs(flow.stamps, exist_ok=True)
     head, origin = commit()
 
+    # the tree's state at the start, for the records that later entries write
+    os.environ["SIGNOFF_RUN_ORIGIN"] = origin
+
     # dates and stamps first
     reasons = flow.plan()
     stages = [entry for entry in flow.entries if "outputs" in entry]
