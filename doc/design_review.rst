@@ -4,7 +4,9 @@ Design review
 The plan was reviewed by reading, against the requirements, before design
 work started. Each finding below gives its failing case, its severity, the fix
 that the specification now carries, and the bench run or flow run that covers
-it. A second reading of the plan added the cases SR-1 to SR-4. The bench runs
+it. A second reading of the plan added the cases SR-1 to SR-4, and a reading
+of the plan for the change order after release 1.1 (the counter clearing
+rule, the hand-off views and the timing of ``scan_en``) added CR-1 to CR-5. The bench runs
 are those of the top-level bench (``+test=NAME``). "RTL passes" means that the
 run passes on the RTL in ``make ci``. "Final netlist passes" means that the
 sign-off's gatesim check ran the top bench's eleven tests on the final netlist
@@ -167,3 +169,64 @@ report does not exist yet or has not passed.
        of link 0 arrives
      - bench ``poses``
      - RTL passes; final netlist passes (T11)
+   * - CR-1
+     - the stamps hold the checkout's absolute paths, so a clone in another
+       folder finds no stamp, and by R2's stage times the base stages take
+       about 8.7 h before the change order starts
+     - high
+     - stamps keep the checkout's folder as ``.``; ``make signoff-plan`` is
+       read before each commit that touches a base stage's input; a run
+       that must redo the base stages resumes by its stamps after a stop
+     - ``make stage-selftest`` (case "moved checkout", which a copy of the
+       stage script without the change fails); ``make signoff-plan`` in a
+       second clone reads the stamps of the run in the first
+     - open
+   * - CR-2
+     - an edit of the RTL redoes every top stage through ``top-eco``
+       (about 388 min), since ``top-synth`` hashes ``rtl/top/*.v``; a 1.1
+       copy of a unit beside the new file, with the same module name, stops
+       Yosys; leaving ``rtl/`` at 1.1 makes the ``rtl`` check compare the
+       patched netlist with the old RTL and fail
+     - high
+     - ``rtl/`` and ``design.json`` carry the new RTL; the 1.1 units of
+       ``gsdf_reduce`` and ``gsdf_pose_in`` stay in ``rtl/base``, read only
+       by the base synthesis in their places in its file list; the rebuilt
+       1.1 final is compared with R2's
+     - base synthesis netlist equal to the one from ``rtl/top`` apart from
+       its source paths; the base run's final against R2's figures
+     - open
+   * - CR-3
+     - ``top-final`` finishes the ECO variant's ``5_route.odb`` into
+       ``6_final.odb``; a change order written there redoes ``top-eco``
+       (209.5 min) at the next run, and ``[frozen] start`` then names the
+       patch itself
+     - high
+     - ``top-eco`` and ``top-final`` unchanged, building the 1.1 final; the
+       change order is a stage of its own after them, with its own flow
+       variant, files and variable prefix; ``signoff-top`` reads the patched
+       top
+     - ``make signoff-plan`` after the change order's commits: the base
+       stages unchanged
+     - open
+   * - CR-4
+     - freeing ``scan_en`` in shift collides with the partition budget
+       table, whose shift rows give "scan_en is held at 1" as their reason;
+       the flat check compares each figure with the partition's SDC, and an
+       edit of the table redoes ``top-eco``
+     - medium
+     - the specification's shift budget (at least 2,000 ps late, at most
+       0 ps early) on ``scan_en``; the partitions' ``scan_en`` arrival is
+       given as a measured figure beside the table
+     - signoff timing of the top in ``shift``; flat timing in shift
+     - open
+   * - CR-5
+     - a views self-test that compares unlike arrivals fails a correct
+       view: written without a driving cell and with the 5% early derate, a
+       correct SS minimum lies near 455 ps, below the 479.5 ps that the flat
+       measure gives (BUFx4-driven, midway arrivals)
+     - medium
+     - compare each view's insertion values with the early and late
+       arrivals measured in the timer run that writes it, under the view's
+       own constraints, within a stated tolerance
+     - ``make views-selftest``
+     - open

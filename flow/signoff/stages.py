@@ -1,3 +1,6 @@
+import glob
+import os
+
 # ORFS, its platform and its programs; {NAME} is the value of make variable NAME
 ORFS = ["{FLOW_HOME}/Makefile", "{FLOW_HOME}/scripts", "{FLOW_HOME}/util", "{FLOW_HOME}/platforms/asap7"]
 PROGRAMS = ["openroad", "yosys", "klayout"]
@@ -6,6 +9,11 @@ PROGRAMS = ["openroad", "yosys", "klayout"]
 # and flow/stage.py the Tcl files that they source
 PART = ["flow/gsdf_part/config.mk", "constraints/gsdf_part_func.sdc"] + ORFS
 TOP = ["flow/gsdf_top/config.mk", "constraints/gsdf_top_func.sdc"] + ORFS
+
+# the base synthesis reads the 1.1 copies in rtl/base in place of the units of the same name
+BASE_UNITS = {os.path.basename(path) for path in glob.glob("rtl/base/*.v")}
+TOP_BASE_RTL = [path for path in sorted(glob.glob("rtl/top/*.v")) if os.path.basename(path) not in BASE_UNITS]
+TOP_BASE_RTL += ["rtl/base/*.v", "rtl/common/*.v"]
 
 
 def orfs_stage(name, follows, inputs, level, files):
@@ -67,8 +75,7 @@ STAGES = [
                  "gsdf_part_fast.sdc", "gsdf_part.gds"]]},
 
     # the top
-    orfs_stage("top-synth", "top-abstract", TOP + ["rtl/top/*.v", "rtl/base/*.v", "rtl/common/*.v",
-               "flow/gsdf_top/synth_keep.tcl"], "top", SYNTH),
+    orfs_stage("top-synth", "top-abstract", TOP + TOP_BASE_RTL + ["flow/gsdf_top/synth_keep.tcl"], "top", SYNTH),
     orfs_stage("top-floorplan", "top-synth", TOP + ["flow/gsdf_top/floorplan.tcl", "flow/gsdf_top/pdn.tcl",
                "flow/gsdf_top/stations.tcl", "flow/gsdf_top/scan_swap.tcl"], "top", FLOORPLAN),
     orfs_stage("top-place", "top-floorplan", TOP + ["flow/gsdf_top/global_place.tcl",
