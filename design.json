@@ -67,7 +67,8 @@
       "+test=credits",
       "+test=stalls",
       "+test=thru",
-      "+test=csr"
+      "+test=csr",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -389,7 +389,9 @@ Access rules
 * A group's misses are added to MISS_COUNT in the cycle before its result
   is at the east port, and a dropped pose is counted in the cycle after it
   was accepted. A clearing write and an increment in the same cycle: the
-  write wins, and the increment of that cycle is lost.
+  write wins, and the increment of that cycle is lost. So a clearing write of
+  cycle X loses the increments of cycle X and before, and those of cycle
+  X + 1 on are counted.
 * A configuration write of cycle X is granted in cycle X + 1 only when no
   group is in flight, which is from the cycle before a group's issue (its
   pose read) to 25 cycles after its last sphere-table read. A granted write

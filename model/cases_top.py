@@ -21,7 +21,7 @@ NEVER_DISPATCHED = 0xFFFE
 # script operations, numbered as in the bench
 (OP_END, OP_HEADER, OP_RESET, OP_RELEASE, OP_WRITE, OP_READ, OP_WAIT_AXI, OP_FILL, OP_WAIT_FILL, OP_POSES,
  OP_WAIT_POSES, OP_WAIT_RESULTS, OP_WAIT_CYCLES, OP_CREDITS, OP_WAIT_BEATS, OP_WAIT_ACCEPTED, OP_POLL,
- OP_CHECK_FILL, OP_AXI_MODE, OP_NOTE, OP_CUT) = range(21)
+ OP_CHECK_FILL, OP_AXI_MODE, OP_NOTE, OP_CUT, OP_MEET) = range(22)
 
 # registers
 ID = 0x00
@@ -76,6 +76,11 @@ AXI_WAIT_VALID = 2
 
 # pose flag: pose_ready must be 1 in the cycle after the pose is accepted
 READY_AFTER = 1
+
+# a clearing write takes effect in its write's cycle X (specification, section Top level, cycle
+# numbering), and wins over the increments of that cycle (interface specification, access rules):
+# the last increment it loses is the one of cycle X + CLEAR_LOSES
+CLEAR_LOSES = 0
 
 IDENTITY = [0x4000, 0, 0, 0, 0x4000, 0, 0, 0, 0x4000]
 MASK64 = (1 << 64) - 1
@@ -459,6 +464,13 @@ class Run:
     # poses and groups
 
     def stream(self, entries, gap=0, stalls=False, probe=False):
+        first, idle_total = self.add_poses(entries)
+        count = len(self.poses) - first
+        self.op(OP_POSES, gap | 16 * stalls | 32 * probe, first, count)
+        self.cycles += count * (1 + gap) + (count // 8 if stalls else 0) + idle_total + 10
+        return first
+
+    def add_poses(self, entries):
         first = len(self.poses)
         link_count = self.device.link_count
         idle_total = 0
@@ -481,10 +493,36 @@ class Run:
                 self.device.drop += 1
             for pose_index, _, group_link in self.buffer.ready_groups(link_count):
                 self.add_group(pose_index, group_link)
-        count = len(self.poses) - first
-        self.op(OP_POSES, gap | 16 * stalls | 32 * probe, first, count)
-        self.cycles += count * (1 + gap) + (count // 8 if stalls else 0) + idle_total + 10
-        return first
+        return first, idle_total
+
+    # a clearing write to MISS_COUNT or DROP_COUNT, taken in cycle X, meets the increments of these
+    # poses, the first of them in cycle X + offset; order 0 sends address and data together, 1 the
+    # address first and 2 the data first
+    def clear_meet(self, address, entries, offset, order=0, data=0):
+        assert address in (MISS_COUNT, DROP_COUNT) and self.idle() and 1 <= len(entries) <= 15
+        groups = len(self.groups)
+        first, _ = self.add_poses(entries)
+        # increment cycles from the first pose's acceptance, one pose per cycle: a dropped pose is
+        # counted in the next cycle, and a group that waits for its pose issues 6 cycles after it and
+        # adds its misses in the cycle before its result (specification, section Dispatch schedule)
+        if address == DROP_COUNT:
+            assert all(pose[2] == NONE for pose in self.poses[first:])
+            increments = [(1 + k, 1) for k in range(len(entries))]
+        else:
+            assert len(entries) == 1 and len(self.groups) == groups + 1
+            group = self.groups[-1]
+            assert group["miss"] > 0 and self.device.miss is not None
+            increments = [(6 + 2 * group["words"] - 2 + gsdf.L_TOP - 1, group["miss"])]
+        delta = increments[0][0] - offset
+        kept = sum(value for cycle, value in increments if cycle - delta > CLEAR_LOSES)
+        if address == MISS_COUNT:
+            self.device.miss = kept
+        else:
+            self.device.drop = kept
+        self.op(OP_MEET, (offset & 0xFF) | len(entries) << 8 | order << 12, address, data, first,
+                delta & 0xFFFFFFFF)
+        self.cycles += max(delta, 0) + len(entries) + 80
+        self.settle()
 
     def evaluate(self, fields, link, device, table):
         first, last = device.links[link]
@@ -1479,8 +1517,66 @@ def run_csr():
     return run
 
 
+# clearing writes to MISS_COUNT and DROP_COUNT taken in cycle X, with an increment in each cycle from X - 2
+# to X + 3, for each order of the write's address and data
+def run_clear():
+    run = Run("clear", 22)
+    rng = run.rng
+    origin = (-30, 20, 70)
+    run.credits(63)
+    run.reset(8)
+    run.note("misses meet a clear")
+    setup(run, FIELD_A, 0, [4, 10, 6], origin, 0x0100)
+    run.write(CTRL, 1)
+
+    # the next pose in stream order, placed so that its group has misses
+    def missing_pose():
+        waypoint, link = run.buffer.next
+        while True:
+            fields = link_pose(rng, origin, low=(-6, -6, -6), high=(38, 22, 22))
+            if run.evaluate(fields, link, run.device, run.table)[1] > 0:
+                return (waypoint % 64, link, 1, fields)
+
+    for order in range(3):
+        for offset in range(-2, 4):
+            run.stream([missing_pose()])
+            run.settle()
+            run.read(MISS_COUNT)
+            run.clear_meet(MISS_COUNT, [missing_pose()], offset, order, rng.randrange(1 << 32))
+            run.read(MISS_COUNT)
+
+    # the change of ENABLE leaves the buffer not synchronised, so that every pose is dropped
+    run.note("drops meet a clear")
+    run.write(CTRL, 0)
+
+    def stray():
+        return (rng.randrange(1, 64), rng.randrange(16), 2, link_pose(rng, origin))
+
+    for order in range(3):
+        for offset in range(-2, 4):
+            run.stream([stray()])
+            run.settle()
+            run.wait_cycles(4)
+            run.read(DROP_COUNT)
+            run.clear_meet(DROP_COUNT, [stray()], offset, order, rng.randrange(1 << 32))
+            run.read(DROP_COUNT)
+
+    run.note("drop bursts")
+    for order in range(3):
+        run.clear_meet(DROP_COUNT, [stray() for _ in range(8)], -3, order, rng.randrange(1 << 32))
+        run.read(DROP_COUNT)
+
+    run.note("refused clears")
+    run.write(MISS_COUNT, 0, strb=0x7)
+    run.read(MISS_COUNT)
+    run.write(DROP_COUNT, 0, strb=0xE)
+    run.read(DROP_COUNT)
+    run.end()
+    return run
+
+
 RUNS = [run_workload, run_extremes, run_fill_stall, run_refill, run_poses, run_reset, run_miss, run_credits,
-        run_stalls, run_thru, run_csr]
+        run_stalls, run_thru, run_csr, run_clear]
 
 
 def main():

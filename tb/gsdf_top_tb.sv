@@ -34,9 +34,11 @@ module gsdf_top_tb;
     localparam [7:0] OP_AXI_MODE = 8'h12;
     localparam [7:0] OP_NOTE = 8'h13;
     localparam [7:0] OP_CUT = 8'h14;
+    localparam [7:0] OP_MEET = 8'h15;
 
     localparam [15:0] ADDR_CTRL = 16'h0004;
     localparam [15:0] ADDR_CMD = 16'h0008;
+    localparam [15:0] ADDR_MISS_COUNT = 16'h0024;
 
     // ports
     reg          core_clk = 1'b0;
@@ -631,6 +633,31 @@ module gsdf_top_tb;
     integer transfer_offset = 0;
     integer transfer_count [OFFSET_LOW:OFFSET_HIGH];
 
+    // clearing writes to MISS_COUNT (0) and DROP_COUNT (1) taken in cycle X, counted by the offset
+    // of the increment they meet, and by the order of address and data
+    localparam integer MEET_LOW = -4;
+    localparam integer MEET_HIGH = 4;
+    integer meet_count [0:1][MEET_LOW:MEET_HIGH];
+    integer meet_orders [0:1][0:2];
+    integer meet_bursts = 0;
+    integer meet_burst_poses = 0;
+    integer meet_burst_offset = 0;
+    integer meet_group = -1;
+    integer meet_result = -1;
+    reg [15:0] meet_address = 16'd0;
+    string  meet_text = "";
+
+    function automatic string offset_text(input integer offset);
+        if (offset == 0)
+            offset_text = "X";
+        else
+            offset_text = $sformatf("X%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    endfunction
+
+    function automatic string order_text(input integer order);
+        order_text = (order == 1) ? "address first" : (order == 2) ? "data first" : "address and data together";
+    endfunction
+
     task automatic check_known_outputs;
         begin
             if ((^{pose_ready, tile_tready, res_valid, axil_awready, axil_wready, axil_bvalid, axil_arready,
@@ -904,8 +931,11 @@ module gsdf_top_tb;
                             fail($sformatf("read 0x%04h: response %0d, expected %0d", read_addr, axil_rresp,
                                            read_flags[1:0]));
                         if (((axil_rdata ^ read_expect) & read_mask) !== 32'd0)
-                            fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h under mask 0x%08h", read_addr,
-                                           axil_rdata, read_expect, read_mask));
+                            fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h under mask 0x%08h%s", read_addr,
+                                           axil_rdata, read_expect, read_mask,
+                                           (read_addr == meet_address) ? meet_text : ""));
+                        if (read_addr == meet_address)
+                            meet_text = "";
                     end
                     read_active = 1'b0;
                 end
@@ -960,6 +990,8 @@ module gsdf_top_tb;
             if (res_valid === 1'b1) begin
                 last_result_cycle = cycle;
                 results_since_reset = results_since_reset + 1;
+                if (expect_next == meet_group)
+                    meet_result = cycle;
                 check_result();
                 placed = 0;
                 for (k = 0; k < 64; k = k + 1)
@@ -1107,6 +1139,19 @@ module gsdf_top_tb;
         end
     endtask
 
+    function automatic string meet_summary(input integer counter);
+        integer k;
+        begin
+            meet_summary = "";
+            for (k = MEET_LOW; k <= MEET_HIGH; k = k + 1)
+                if (meet_count[counter][k] > 0) begin
+                    if (meet_summary != "")
+                        meet_summary = {meet_summary, ", "};
+                    meet_summary = {meet_summary, $sformatf("%s %0d times", offset_text(k), meet_count[counter][k])};
+                end
+        end
+    endfunction
+
     task automatic finish_run;
         integer thru;
         integer k;
@@ -1135,6 +1180,16 @@ module gsdf_top_tb;
                 if (transfer_count[k] > 0)
                     $display("CHECKED %0d resets starting in cycle X%s%0d of a configuration write taken in cycle X, then reset values and the next access",
                              transfer_count[k], k < 0 ? "-" : "+", k < 0 ? -k : k);
+            if (meet_orders[0][0] + meet_orders[0][1] + meet_orders[0][2] > 0)
+                $display("CHECKED MISS_COUNT cleared by a write taken in cycle X with a group's misses added in cycle %s (%0d with address and data together, %0d address first, %0d data first), count read back after each against the model",
+                         meet_summary(0), meet_orders[0][0], meet_orders[0][1], meet_orders[0][2]);
+            if (meet_orders[1][0] + meet_orders[1][1] + meet_orders[1][2] > 0)
+                $display("CHECKED DROP_COUNT cleared by a write taken in cycle X with a dropped pose counted in cycle %s (%0d with address and data together, %0d address first, %0d data first), count read back after each against the model",
+                         meet_summary(1), meet_orders[1][0], meet_orders[1][1], meet_orders[1][2]);
+            if (meet_bursts > 0)
+                $display("CHECKED DROP_COUNT cleared by a write taken in cycle X amid %0d bursts of %0d dropped poses counted in each cycle from %s to %s, count read back after each against the model",
+                         meet_bursts, meet_burst_poses, offset_text(meet_burst_offset),
+                         offset_text(meet_burst_offset + meet_burst_poses - 1));
             $display("CHECKED credits: %0d returned, no result without a credit", credits_total);
             $display("CHECKED axi4-lite: %0d write responses, %0d reads (data and response), %0d status polls",
                      writes_checked, reads_checked, polls);
@@ -1179,6 +1234,85 @@ module gsdf_top_tb;
         end
     endtask
 
+    task automatic meet_clear(input [15:0] addr, input [31:0] data, input integer first, input integer delta,
+                              input integer offset, input integer poses, input integer order);
+        integer counter;
+        integer lead;
+        integer write_at;
+        integer accept_at;
+        integer post_at;
+        integer k;
+        reg     posted;
+        reg     released;
+        begin
+            counter = (addr == ADDR_MISS_COUNT) ? 0 : 1;
+            if (axi_random_mode || axi_wait_valid)
+                fail("bench: a clearing write placed on a cycle needs the plain axi4-lite master");
+            if (counter == 1 && offset != 1 - delta)
+                fail($sformatf("bench: a dropped pose accepted in cycle %s is counted in cycle %s, not %s",
+                               offset_text(-delta), offset_text(1 - delta), offset_text(offset)));
+
+            // place the write's cycle X on a ctrl_clk edge, after the post and the first pose
+            lead = (order != 0) ? 2 : 0;
+            write_at = cycle + 6 + lead + max2(delta, 0);
+            write_at = write_at + write_at % 2;
+            accept_at = write_at - delta;
+            post_at = write_at - 2 - lead;
+            meet_group = (counter == 0) ? pose_mem[first][223:208] : -1;
+            meet_result = -1;
+            posted = 1'b0;
+            released = 1'b0;
+            while (!(posted && released)) begin
+                if (cycle == post_at) begin
+                    post_write(addr, data, 4'hf, 24'd0);
+                    if (order == 1)
+                        write_w_delay = 1;
+                    if (order == 2)
+                        write_aw_delay = 1;
+                    posted = 1'b1;
+                end
+                if (cycle == accept_at) begin
+                    pose_gap = 5'd0;
+                    pose_probe = 1'b0;
+                    pose_stall_left = 0;
+                    pose_next = first;
+                    pose_current = first;
+                    pose_offered = 1'b0;
+                    pose_end = first + poses;
+                    released = 1'b1;
+                end
+                if (!(posted && released))
+                    step();
+            end
+
+            // wait for the increments and the response
+            while (cycle < max2(write_at, accept_at + poses) + 4 || write_active || pose_next < pose_end ||
+                   (counter == 0 && expect_next <= meet_group))
+                step();
+            if (!(write_both && write_cycle == write_at))
+                fail($sformatf("bench: the clearing write 0x%04h was not taken in cycle %0d", addr, write_at));
+            for (k = 0; k < poses; k = k + 1)
+                if (pose_acc[first + k] != accept_at + k)
+                    fail($sformatf("bench: pose %0d accepted in cycle %0d, the clearing write needs it in cycle %0d",
+                                   first + k, pose_acc[first + k], accept_at + k));
+            if (counter == 0 && meet_result - 1 != write_at + offset)
+                fail($sformatf("bench: group %0d's misses added in cycle %s, expected %s", meet_group,
+                               offset_text(meet_result - 1 - write_at), offset_text(offset)));
+            meet_address = addr;
+            meet_text = $sformatf(" after a clearing write taken in cycle X = %0d, %s, with the first increment in cycle %s",
+                                  write_at, order_text(order), offset_text(offset));
+            meet_group = -1;
+            if (poses == 1 && offset >= MEET_LOW && offset <= MEET_HIGH) begin
+                meet_count[counter][offset] = meet_count[counter][offset] + 1;
+                meet_orders[counter][order] = meet_orders[counter][order] + 1;
+            end else begin
+                meet_bursts = meet_bursts + 1;
+                meet_burst_poses = poses;
+                meet_burst_offset = offset;
+            end
+        end
+    endtask
+
     initial begin : script
         integer k;
         reg [3:0] id;
@@ -1204,6 +1338,14 @@ module gsdf_top_tb;
             sweep_cycle[k] = 0;
         for (k = OFFSET_LOW; k <= OFFSET_HIGH; k = k + 1)
             transfer_count[k] = 0;
+        for (k = MEET_LOW; k <= MEET_HIGH; k = k + 1) begin
+            meet_count[0][k] = 0;
+            meet_count[1][k] = 0;
+        end
+        for (k = 0; k < 3; k = k + 1) begin
+            meet_orders[0][k] = 0;
+            meet_orders[1][k] = 0;
+        end
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if ($value$plusargs("seed=%d", seed)) begin
@@ -1410,6 +1552,17 @@ module gsdf_top_tb;
                         fail($sformatf("%0d results after ENABLE was cleared, at most %0d expected", expect_next - op_b,
                                        op_a - op_b));
                     expect_next = op_a;
+                end
+                OP_MEET: begin
+                    // a write of b to counter a taken in cycle X, pose c accepted in cycle X - d and its
+                    // followers in the next cycles; flags: [7:0] first increment's cycle as an offset from X,
+                    // [11:8] pose count, [13:12] 1 address first, 2 data first
+                    wait_axi_write();
+                    wait_axi_read();
+                    while (pose_next < pose_end)
+                        step();
+                    meet_clear(op_a[15:0], op_b, op_c, op_d, $signed(op_flags[7:0]), op_flags[11:8],
+                               op_flags[13:12]);
                 end
                 OP_NOTE: begin
                     notes = notes + 1;
