@@ -155,6 +155,9 @@ ci-flow: part-global-place
 # four-state simulation after reset, RTL and final netlists
 -include flow/sim/fourstate.mk
 
+# bounded proofs of the miss and drop counters
+-include flow/formal/formal.mk
+
 # the project's own measures: flat timing, utilization, channels, SLVT share, clock, bus plan
 -include flow/measure/measure.mk
 -include flow/measure/bus_plan.mk
@@ -164,6 +167,9 @@ ci-flow: part-global-place
 
 # timing ECO on a routed database
 -include flow/eco/eco.mk
+
+# the change order on the signed-off top
+-include flow/change/change.mk
 
 # hand-off views for the chip integrator, and their self-test
 -include flow/views/views.mk
