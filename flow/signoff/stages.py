@@ -111,6 +111,8 @@ STAGES = [
     {"name": "top-scan-flush", "run": ["top-scan-flush"], "needs": ["top-final"]},
     {"name": "scan-flush-broken", "run": ["scan-flush-broken"], "needs": ["part-final"]},
     {"name": "fourstate-rtl", "run": ["fourstate-rtl"]},
+    {"name": "counter-proof", "run": ["counter-proof"]},
+    {"name": "counter-proof-selftest", "run": ["counter-proof-selftest"]},
     {"name": "fourstate-netlist", "run": ["fourstate-netlist"], "needs": ["part-final", "top-final"]},
     {"name": "fourstate-selftest", "run": ["fourstate-selftest"], "needs": ["part-final"]},
     {"name": "measures", "run": ["measures"], "needs": ["part-final", "top-final"]},

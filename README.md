@@ -232,13 +232,16 @@ Other targets:
   enable set in reset (extra reads whose data nothing uses). They count
   against the bars, which pass: partition 28 of 30 and 20 of 20, top 27 of 30
   and 18 of 20.
-- Counter saturation at 2^32 and a clearing write that meets an increment in
-  the same cycle are not tested. On the second, the interface's access rules
-  say that the write wins and the increment of that cycle is lost, while the
-  RTL (`gsdf_pose_in`, `gsdf_reduce`) adds the increment of the clearing
-  cycle to the cleared count, so it is kept. This was found by reading the
-  RTL; no bench or proof has decided it, and neither the RTL nor the text
-  has been changed.
+- Counter saturation at 2^32 - 1 is not simulated (it needs 2^32
+  increments); bounded proofs cover it instead (`make counter-proof`, depth 5
+  from a free start, so each one-step property holds from every state). The
+  clearing rule is decided by the bench run `clear`
+  (`runs/counter_clear_bench.txt`): a clearing write of cycle X loses the
+  increments of cycle X and before and counts those of cycle X + 1 on, as
+  the specification's cycle numbering and the interface's access rules give
+  it. The RTL of release 1.1 passes it. A candidate change that also dropped
+  the increment of cycle X + 1, made on an earlier reading of the rule, fails
+  it in 16 checks and was not committed.
 - For ENABLE cleared in mid-stream, the top bench accepts any prefix of the
   results and checks only that no group issues after the write's cycle plus
   2. Groups around a mid-sweep refill are checked against their contents and
