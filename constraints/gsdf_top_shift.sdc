@@ -17,8 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# shift mode: scan enable and test mode held on
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: test mode held on. scan_en stays free, so that its change
+# between shift and capture is timed at the shift clock against its port's
+# shift budget below; the capture paths are then timed at 10 ns too
 set_case_analysis 1 [get_ports scan_mode]
 
 # port delays from the mean clock arrival

@@ -180,7 +180,11 @@ report does not exist yet or has not passed.
      - ``make stage-selftest`` (case "moved checkout", which a copy of the
        stage script without the change fails); ``make signoff-plan`` in a
        second clone reads the stamps of the run in the first
-     - open
+     - stamps closed: ``make stage-selftest`` passes; the plan of a second
+       clone (``make signoff-plan``) read run R3's stamps as unchanged for
+       every stage that R3 had built, with this commit's changes in place.
+       R3, the base from an empty build folder, had not reached
+       ``top-final`` at this commit (run record, R3)
    * - CR-2
      - an edit of the RTL redoes every top stage through ``top-eco``
        (about 388 min), since ``top-synth`` hashes ``rtl/top/*.v``; a 1.1
@@ -194,7 +198,12 @@ report does not exist yet or has not passed.
        1.1 final is compared with R2's
      - base synthesis netlist equal to the one from ``rtl/top`` apart from
        its source paths; the base run's final against R2's figures
-     - open
+     - partly closed. The bench run ``clear`` passes on the 1.1 RTL, so the
+       RTL does not change: ``rtl/`` and ``design.json`` hold the 1.1 RTL,
+       and ``rtl/base`` holds the same two units, read only by the base
+       synthesis. The comparison of the rebuilt final with R2's is open:
+       R3 has not reached it, and R2's databases no longer exist, so only
+       R2's recorded figures can be compared (places cannot)
    * - CR-3
      - ``top-final`` finishes the ECO variant's ``5_route.odb`` into
        ``6_final.odb``; a change order written there redoes ``top-eco``
@@ -207,7 +216,12 @@ report does not exist yet or has not passed.
        top
      - ``make signoff-plan`` after the change order's commits: the base
        stages unchanged
-     - open
+     - partly closed: the stage ``top-change`` (``flow/change``, variant
+       ``change``, ``CHANGE_`` variables, ``build/gsdf_top/change``) follows
+       ``top-final``; ``signoff-top`` and the checks after it need it. A
+       plan with this commit's changes kept every base stage's inputs.
+       The stage has run only in parts, on stand-ins (change order, section
+       "Trials on stand-ins")
    * - CR-4
      - freeing ``scan_en`` in shift collides with the partition budget
        table, whose shift rows give "scan_en is held at 1" as their reason;
@@ -218,7 +232,13 @@ report does not exist yet or has not passed.
        0 ps early) on ``scan_en``; the partitions' ``scan_en`` arrival is
        given as a measured figure beside the table
      - signoff timing of the top in ``shift``; flat timing in shift
-     - open
+     - partly closed: ``scan_en`` is free in the top's shift constraints;
+       the budget table is unchanged and the flat check holds ``scan_en`` at
+       1 for its judgement only after timing it; the partitions' arrival is
+       given beside the table (integration notes), measured on R3's
+       global-route database; ``make measure-scan-enable-selftest`` fails
+       its four bad inputs (on R3's clock-tree database). Open: the timing
+       of the patched top
    * - CR-5
      - a views self-test that compares unlike arrivals fails a correct
        view: written without a driving cell and with the 5% early derate, a
@@ -229,4 +249,7 @@ report does not exist yet or has not passed.
        arrivals measured in the timer run that writes it, under the view's
        own constraints, within a stated tolerance
      - ``make views-selftest``
-     - open
+     - partly closed: ``make views-selftest`` fails a view whose minimum
+       lies above its maximum (release 1.1's values) and one whose maximum
+       is 1.5 ps off its session's latest arrival (tolerance 1.0 ps), on
+       stand-ins of R3's top. Open: the views of the patched top

@@ -35,15 +35,32 @@ Hand-off views
 
 ``make views`` builds the views below into ``build/views/`` and writes their
 record, ``runs/views.txt``: the target and scripts that made them, every
-view with its size in bytes and a sha256 prefix, the input databases, and
-the commit with the state of the working tree. The target fails before any
-work if an input is missing or empty; it fails if the top's GDS does not
-hold the partition's layout or if the top's SPEF leaves a net with a load
-without parasitics, and it writes no record if a view is missing or empty. ``VIEWS_TOP_DIR`` and ``VIEWS_PART_DIR`` (by default
-``build/gsdf_top`` and ``build/gsdf_part``) name the input databases, so the
-views can be built from another run's final databases; each file can also
-be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF`` and so on).
+view with its size in bytes and a sha256 prefix, the input databases by
+their paths in the repository (a link with its target), and the commit with
+the state of the working tree at the start. Under ``make signoff`` that
+state is the one at the start of the sign-off run; run alone, the target
+takes it before it writes anything. The target fails before any work if an
+input is missing or empty. It fails if the top's GDS does not hold the
+partition's layout, if a SPEF leaves a net with a load without parasitics,
+if a stand-alone constraints file does not read without the sign-off
+command's SDC helper, or if a timing view's clock-tree values are off the
+clock arrivals of its own session (section Timing views). It writes no
+record if a view is missing or empty. The top's inputs are the patched top
+of the change order, ``build/gsdf_top/change/final.odb``, ``.gds``, ``.v``
+and ``.spef``, which the stage ``top-change`` links after ``top-final``; the
+partition's are ``build/gsdf_part/final.*`` and its abstract in
+``build/gsdf_top/abstract/``. ``VIEWS_TOP_DIR`` and ``VIEWS_PART_DIR`` (by
+default ``build/gsdf_top`` and ``build/gsdf_part``) name the folders, so
+the views can be built from another run's final databases, and
+``VIEWS_TOP_FINAL`` names the top's files without their extension; each
+file can also be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF``
+and so on). Every session runs on at most 4 threads (``VIEWS_THREADS``).
 ``make views-selftest`` shows each of these checks fail on a bad input.
+
+No run has yet made the views below from final databases of both levels.
+``runs/views.txt`` still lists the views of R2, made by release 1.1's
+target: timing views of the functional mode only, which timed the
+partitions by their Liberty views, and the committed constraints alone.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +71,7 @@ be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF`` and so on).
    * - ``gsdf_top.gds``
      - layout of the top, with the layout of the four partitions merged;
        the SRAM cells are empty (section Keep-outs)
-     - the top flow's final stage; ``flow/views/gds_check.py`` checks that
+     - the final stage of the change order; ``flow/views/gds_check.py`` checks that
        the top places ``gsdf_part`` four times and that its cells, shapes and
        placements equal the partition's own GDS
    * - ``gsdf_top.lef``
@@ -65,32 +82,59 @@ be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF`` and so on).
    * - ``gsdf_top_ss.lib``, ``gsdf_top_tt.lib``, ``gsdf_top_ff.lib``
      - Liberty timing models of the top in the functional mode, one corner
        each (section Timing views)
-     - ``write_timing_model``, one OpenROAD session a corner
-       (``flow/views/timing_view.tcl``)
+     - ``write_timing_model``, one OpenSTA session a mode and corner, on both
+       levels' netlists and parasitics (``flow/views/timing_view.tcl``);
+       ``flow/views/insertion_check.py`` checks the clock-tree values
+   * - ``gsdf_top_shift_ss.lib``, ``gsdf_top_shift_tt.lib``,
+       ``gsdf_top_shift_ff.lib``
+     - the same in the shift mode
+     - as the functional views
    * - ``gsdf_top.v``, ``gsdf_part.v``
      - final netlists; the top's instantiates ``gsdf_part`` four times and
        the six SRAM macros
-     - the final stage of each level's flow
+     - the partition's final stage and that of the change order
    * - ``gsdf_top.spef``, ``gsdf_part.spef``
      - parasitics of the final routes; ASAP7 has one set of extraction rules,
        so one file serves every corner
-     - the final stage of each level's flow
+     - the partition's final stage and that of the change order
    * - ``gsdf_top_func.sdc``, ``gsdf_top_shift.sdc``, ``gsdf_part_func.sdc``,
        ``gsdf_part_shift.sdc``
      - constraints of each level in the functional and the shift mode, as
-       committed
+       committed; they source the sign-off command's SDC helper
      - copied from ``constraints/``
+   * - ``gsdf_top_func_ss.sdc`` to ``gsdf_top_func_ff.sdc``,
+       ``gsdf_top_shift_ss.sdc`` to ``gsdf_top_shift_ff.sdc``,
+       ``gsdf_part_func_ss.sdc`` to ``gsdf_part_func_ff.sdc``,
+       ``gsdf_part_shift_ss.sdc`` to ``gsdf_part_shift_ff.sdc``
+     - the same constraints standing alone, one file a level, mode and
+       corner (SS, TT, FF): each names its reference registers, so it needs
+       no helper
+     - one OpenROAD session each (``flow/views/constraints.tcl``), read
+       back by OpenSTA without the helper (``flow/views/sdc_check.tcl``)
    * - ``gsdf_part.lef``, ``gsdf_part_ss.lib``, ``gsdf_part_tt.lib``,
        ``gsdf_part_ff.lib``
      - the partition's abstract: LEF and one Liberty view a corner
      - ``make top-abstract``, one session a corner
 
-The constraints take each port's reference register from the sign-off
-command's SDC helper, ``at_mean_arrival``, which picks the register nearest
-the clock's mean arrival. A tool without the helper can give each delay
-against the clock alone and add that clock's mean arrival (section Port
-budgets and insertion delay) to every input budget and subtract it from
-every output budget.
+The committed constraints take each port's reference register from the
+sign-off command's SDC helper, ``at_mean_arrival``, which picks the register
+nearest the clock's mean arrival at the level's own registers. The
+stand-alone constraints give that register by name. Each file comes from an
+OpenROAD session that reads the committed file with the helper on the
+level's final database at one corner, with its SRAMs and, at the top, its
+partitions as macros by their Liberty views, and with the clocks
+propagated; time the files with the clocks propagated too. The session
+then writes the file again without the line that sources the helper and
+with each call replaced by the clock and reference pin that the call
+returned, as ``[list -clock core_clk -reference_pin [get_pins {...}]]``,
+and names the registers in its first lines. It writes no file if a clock
+has other than one reference register or if any other use of the helper
+is left. The register nearest the mean can differ from corner to corner,
+so each corner has a file of its own. The sessions time the final SPEF, where the
+sign-off run extracts the parasitics again. Each file is then read by
+OpenSTA on the level's netlist, its macros by their Liberty views, with no
+helper and with ``source`` disabled: an error, a warning (such as a pin that
+is not found) or a file that the constraints source fails the target.
 
 Outline and pins
 ----------------
@@ -430,8 +474,10 @@ wires.
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0; the
 constraints hold them there. In the shift mode (``gsdf_top_shift.sdc``) both
-clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and every port has
-2000 ps on each side, counted from the same reference registers.
+clocks run at 10 ns, ``scan_mode`` is 1, and every port has 2000 ps on each
+side, counted from the same reference registers. ``scan_en`` is free in the
+shift mode, so that its change between shift and capture is timed against
+that budget (section Partition budgets, "scan_en in shift").
 
 Port budgets and insertion delay
 --------------------------------
@@ -508,28 +554,28 @@ which mode the flat timing check judges each group.
      - ``op_valid``, ``op_last``, ``op_pose``, ``op_sphere``, ``op_tag``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1, so every flop takes
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
        SI and ``scan_mode`` holds the clock gates open: no value at these pins
        is loaded
    * - window inputs
      - ``win_valid``, ``win_zodd``, ``win_addr``, ``win_data``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1, so every flop takes
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
        SI and ``scan_mode`` holds the clock gates open: no value at these pins
        is loaded
    * - configuration inputs
      - ``cfg_origin_x``, ``cfg_origin_y``, ``cfg_origin_z``, ``cfg_margin``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1, so every flop takes
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
        SI and ``scan_mode`` holds the clock gates open: no value at these pins
        is loaded
    * - reset
      - ``rst_n``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1, so every flop takes
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
        SI and ``scan_mode`` holds the clock gates open: no value at these pins
        is loaded
    * - scan enable and test mode
@@ -537,7 +583,9 @@ which mode the flat timing check judges each group.
      - 300 / 0
      - 2000 / 0
      - in neither mode; in func, held at 0 by the top's case analysis; in
-       shift, held at 1 by the top's case analysis
+       shift, ``scan_mode`` is held at 1 by the top's case analysis, and
+       ``scan_en`` is timed from the top's port to every scan flop and then
+       held at 1 (below)
    * - scan inputs
      - ``scan_in``
      - 300 / 0
@@ -551,7 +599,7 @@ which mode the flat timing check judges each group.
        ``part_res_miss``
      - 300 / -50
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1, so the top's result
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so the top's result
        station takes SI: no value at these pins is loaded
    * - scan outputs
      - ``scan_out``
@@ -575,6 +623,56 @@ does not judge is listed in the check's output port by port with its
 reason, and the check confirms the reason: each pin is held constant, or
 every endpoint that its value reaches is a top port, an unconnected output,
 or a flop or clock-gate input that the constant SE of its cell deselects.
+
+scan_en in shift. The top's shift constraints leave ``scan_en`` free. The
+flat check times it at 100 MHz against its port's shift budget, 2,000 ps late
+and 0 ps early from the mean clock arrival, to the SE pins of every level,
+and fails on a negative slack, an endpoint without a clock check, or a level
+that it does not reach (``make measure-scan-enable-selftest`` shows each of
+these failing); only then does it hold ``scan_en`` at 1 to judge the groups
+above. The partition's own shift constraints hold ``scan_en`` at 1, so the
+partition alone does not time it in shift; its views, written from its
+functional constraints, carry setup and hold checks at the pin, and the
+top's sign-off times the pin by them. The top's tree of 251 buffers, up to 35
+deep, reaches the cells behind each partition's ``scan_en`` pin at these
+arrivals, from the mean clock arrival at that partition's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Late at SS (ps)
+     - Early at SS (ps)
+     - Early at FF (ps)
+   * - ``u_part0``
+     - 3,800.8
+     - 1,441.2
+     - 855.3
+   * - ``u_part1``
+     - 2,972.9
+     - 781.5
+     - 468.5
+   * - ``u_part2``
+     - 2,736.4
+     - 588.5
+     - 342.8
+   * - ``u_part3``
+     - 3,116.9
+     - 900.2
+     - 514.5
+
+These figures come from flat timing of the top's global-route database of
+the base layout (``top-grt`` of the build at d23caac, before detailed route
+and the ECO stage), with the partition's final netlist and parasitics in
+each instance, at 4 threads (``make measure-flat-shift-ss``, ``-ff``). They
+are not figures of the signed-off top: ``make measures`` gives those on the
+final layout. The late arrival lies up to 1.8 ns beyond the shift rows'
+2,000 ps, which the budget table does not change (its figures feed the base
+layout's ECO stage); the partition's SE pins still keep at least 5,586.7 ps
+of setup slack and 604.9 ps (SS) and 348.1 ps (FF) of hold. On the same
+database the top's own SE pins had -6.6 ps (SS) and -25.3 ps (FF) of hold,
+which the change order's scan enable step repairs (change order, section "What the
+change order does instead").
 
 The scan pins in func. The top's constraints hold ``scan_en`` and
 ``scan_mode`` at 0 in func. Every partition flop is a scan flop whose SE
@@ -841,50 +939,49 @@ Timing views
 ------------
 
 ``gsdf_top_ss.lib``, ``gsdf_top_tt.lib`` and ``gsdf_top_ff.lib`` model the
-top at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each was
-written in an OpenROAD session of its own, since with several corners loaded
-the fast view gets the slow corner's delays, by the method of the partition's
-abstract:
+top in the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C). ``gsdf_top_shift_ss.lib``, ``gsdf_top_shift_tt.lib`` and
+``gsdf_top_shift_ff.lib`` model it in the shift mode at the same corners, so
+that the chip's scan ports can be timed at the shift clock. Each view
+describes the cell ``gsdf_top`` in a library named as its file. Each was
+written by ``write_timing_model`` in an OpenSTA session of its own, since
+with several corners loaded the fast view gets the slow corner's delays:
 
-* constraints: the functional mode (``gsdf_top_func.sdc``) without its
-  driving cell, which ``write_timing_model`` would count into every arc; its
-  derates (5%, and 10% on the SRAMs) are in the arcs;
-* parasitics: the top's final SPEF;
+* design: the top's final netlist with the partition's final netlist in
+  each of ``u_part0`` to ``u_part3``, so that the partitions are timed by
+  their cells and the clock trees end at registers;
+* parasitics: the top's final SPEF, and the partition's final SPEF in each
+  partition instance;
+* constraints: the mode's stand-alone constraints at the corner (section
+  Hand-off views) without their driving cell, which ``write_timing_model``
+  would count into every arc;
+* derates: ``write_timing_model`` sets the constraints' derates aside while
+  it builds the model, so the arcs and the clock-tree values are nominal
+  delays, without the 5% (10% on the SRAMs) of the constraints; the chip's
+  own on-chip variation applies to them;
 * clocks: propagated through the built trees, so every arc counts from the
   clock pin and holds the insertion delay;
 * inputs: a single setup and a single hold value to each clock, timed at
   100 ps of input slew, with 100 ps as each input's slew limit;
-* outputs: clock-to-output delay and slew as tables of the load, 1.44 to
-  92.16 fF for 476 of the 482 outputs with arcs in R2's views; the tables
-  of ``scan_out[1]`` run from 2.88 to 184.32 fF, those of ``scan_out[0]``,
-  ``scan_out[6]`` and ``scan_out[7]`` from 5.76 to 368.64 fF, and those of
-  ``traj_out[236]`` and ``traj_out[241]`` from 11.52 to 737.28 fF.
+* outputs: clock-to-output delay and slew as tables of the load, on the
+  load axis of the cell that drives the output.
 
-The views have no arcs for ``scan_en`` and ``scan_mode``, which the
-functional mode holds at 0, nor for ``axil_bresp[0]`` and ``axil_rresp[0]``,
-which are constant, nor for ``scan_out[8]`` to ``scan_out[11]``, which the
-top's chains drive through an AND gate with ``scan_mode`` and which are
-therefore 0 in that mode. ``scan_out[0]`` to ``scan_out[7]`` are gated in
-the same way inside the partitions, but the partition's Liberty view gives
-their clock-to-output arc no condition on ``scan_mode``, so the top's views
-carry clock-to-output arcs for them. The shift mode has no view; it is timed
-with the shift constraints on the netlist.
+The functional views have no arcs for ``scan_en`` and ``scan_mode``, which
+the functional mode holds at 0, nor for ``axil_bresp[0]`` and
+``axil_rresp[0]``, which are constant, nor for ``scan_out[0]`` to
+``scan_out[11]``: the chains drive these outputs through an AND gate with
+``scan_mode``, inside the partitions for bits 0 to 7 and in the top for bits
+8 to 11, so they are 0 in that mode. The shift views hold ``scan_mode`` at 1
+and have no arcs for it nor for the two constant outputs; ``scan_en`` is
+free in the shift constraints and has arcs to both clocks there.
 
 What rests on the partition's abstract
-   The top's views and every sign-off figure of the top time the four
-   partitions by the partition's Liberty views, not by their netlists. In
-   the top's views that concerns the arcs of ``scan_in[0]`` to
-   ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, whose paths start
-   or end inside a partition, and the clock-tree values of ``core_clk``
-   (below); at SS the worst path of every other port starts and ends at a
-   register of the top. The sign-off run of R2 has its worst setup path at
-   SS on one of these arcs: from ``u_part0`` to ``scan_out[0]``, +15.8 ps.
-   In the flat design that output is held at 0 in func and is not timed
-   there (section Port budgets and insertion delay). The flat measure of R2
-   (``make measures``, both netlists and SPEFs) has its worst setup path at
-   SS from ``u_win_bcast/root_slot`` into ``u_win_bcast/u_station_west``,
-   +16.2 ps, which is the sign-off run's second worst path, at +16.2 ps
-   there too.
+   Every sign-off figure of the top times the four partitions by the
+   partition's Liberty views, and the top's stand-alone constraints name the
+   reference registers that the sign-off command's helper returns on that
+   design. The timing views do not rest on the abstract: they time the
+   partitions by their netlists and parasitics, as the flat measure does
+   (``make measures``).
 
 What rests on typical-only SRAM models
    The kit gives its SRAM macros one typical Liberty view, which every corner
@@ -895,16 +992,26 @@ What rests on typical-only SRAM models
 
 Clock-tree values
    Each view carries a ``min_clock_tree_path`` and a
-   ``max_clock_tree_path`` on each clock pin. For ``core_clk`` these do not
-   give the insertion delay to the block's registers: the tree's sinks
-   include the partitions' clock pins, which lead the registers by the
-   partitions' own insertion delay. In R2's views the minimum lies above the
-   maximum at both corners: at SS the view reads 441.9 ps (minimum) and
-   322.9 ps (maximum) for a rising edge, and at FF 276.7 and 212.8 ps, where
-   the flat measure puts the top's ``core_clk`` registers at 479.5 to
-   567.6 ps (SS) and 290.0 to 359.9 ps (FF) (``runs/measures/clock-ss.txt``,
-   ``clock-ff.txt``). Balance the chip's clock to the figures of section
-   Port budgets and insertion delay, not to these values.
+   ``max_clock_tree_path`` on each clock pin, for the rising and the falling
+   edge. They are the earliest early arrival and the latest late arrival of
+   the clock from its port at the clock pins of the block's registers and
+   SRAMs, the registers of the four partitions among them; clock gates pass
+   the clock on and are not counted. Like the arcs, they carry no derate.
+   ``make views`` checks every value against the arrivals that the session
+   which wrote the view measures at those pins once the view is written,
+   with the derates set aside as ``write_timing_model`` sets them
+   (``flow/views/insertion_check.py``): the minimum must not lie above the
+   maximum, and each value must lie within 1.0 ps of its arrival. The
+   session also records the arrivals with the derates, beside those without
+   (``build/views_work/arrivals_MODE_CORNER.txt``). The values bound the
+   insertion delay to all the block's registers, the partitions' included.
+   The port budgets count from the mean arrival at the top's own registers,
+   which section Port budgets and insertion delay gives with the spread of
+   each group of registers; balance the chip's clock to that mean.
+   Release 1.1's views timed the partitions by their Liberty views, whose
+   clock pins then counted as sinks, and their minimum lay above their
+   maximum: at SS 441.9 ps against 322.9 ps for a rising edge, at FF
+   276.7 against 212.8 ps (run R2).
 
 Open items
 ----------
@@ -930,18 +1037,20 @@ partitions' mean clock arrival, against the -50 ps minimum. The
 
 For the integrator:
 
-* The views come from the signed-off databases of R2 and P6, and so does
-  the bus plan (Bus plan), which ``make bus-plan`` made from R2's final top.
+* The views that ``runs/views.txt`` lists come from the signed-off
+  databases of R2 and P6, by release 1.1's target, and so does the bus plan
+  (Bus plan), which ``make bus-plan`` made from R2's final top. No run has
+  yet made the views of section Hand-off views from final databases.
   R2's ``gsdf_top.lef`` is byte for byte the same as R1's, which was the
   same as T13's.
 * The SRAM macros have no layout and one typical Liberty view each; their
   timing, power and static drop are estimates.
 * The static drop of the top grid assumes ideal supplies on every M9 pin
   shape; no bump pattern has been modelled.
-* The clock-tree values of the top's views are not the registers' insertion
-  delay (section Timing views).
-* The timing views cover the functional mode only.
-* The constraints need the sign-off command's SDC helper, or the change
-  given in section Hand-off views.
+* The timing views carry nominal delays, without the constraints' derates
+  (section Timing views).
+* The committed constraints need the sign-off command's SDC helper; the
+  stand-alone constraints, one file a level, mode and corner, do not
+  (section Hand-off views).
 * The scan chains have been shifted in simulation only; no test patterns
   and no memory test exist.

@@ -470,7 +470,9 @@ Clocks and reset
      - port, divided from ``core_clk`` outside, rising edges coincident
    * - both, mode ``shift``
      - 10 ns
-     - ports, ``scan_en`` = 1, ``scan_mode`` = 1
+     - ports, ``scan_mode`` = 1; ``scan_en`` = 1 in the partition's
+       constraints, free in the top's, where its change between shift and
+       capture is timed against its port's shift budget
 
 Setup uncertainty is 28 ps and hold uncertainty 10 ps. Timing is signed off
 at the SS corner (0.63 V, 100 C) for setup and at SS and FF for hold.

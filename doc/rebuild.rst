@@ -48,10 +48,19 @@ Order
    * - ``top-final``
      - stage
      - fill, final report and GDS of the ECO's database
+   * - ``top-change``
+     - stage
+     - the change order on the 1.1 final (change order document): the scan
+       enable step, the incremental route, ECO rounds where its check needs
+       them, the finish and the ``[frozen]`` except list, in
+       ``build/gsdf_top/change``
+   * - ``change-selftest``
+     - check
+     - the change order's sessions on bad inputs, each of which must fail
    * - ``top-report``, ``top-images``, ``signoff-top``, ``gatesim-figures``
      - checks
-     - the top's final timing excerpt and pictures, its whole sign-off run
-       and the latency figures of its final-netlist simulation
+     - the 1.1 final's timing excerpt and pictures; the patched top's whole
+       sign-off run and the latency figures of its netlist simulation
    * - ``part-scan-flush``, ``top-scan-flush``, ``scan-flush-broken``
      - checks
      - the scan flush of every chain, and a cut chain that must fail
@@ -59,10 +68,16 @@ Order
      - checks
      - the four-state simulation after reset, on the RTL and the final
        netlists
-   * - ``measures``, ``measure-selftest``, ``bus-plan``
+   * - ``counter-proof``, ``counter-proof-selftest``
+     - checks
+     - bounded proofs of the miss and drop counters, and the bad copies that
+       must fail
+   * - ``measures``, ``measure-selftest``, ``measure-scan-enable-selftest``,
+       ``bus-plan``, ``views``, ``views-selftest``
      - checks
      - flat timing in both modes at SS and FF, utilization, channels, SLVT
-       share, clock arrival, and the bus plan
+       share, clock arrival, ``scan_en`` in shift, the bus plan and the
+       hand-off views, on the patched top
    * - ``stage-selftest``
      - check
      - the self-test of ``flow/stage.py`` (below)
@@ -71,7 +86,7 @@ A stage that fails stops every entry that needs it, and those entries are
 listed as not run; a check that cannot run counts as failed. The top's
 stages need ``part-final``; the checks need the final stage of the level
 they read (``signoff-part`` needs ``part-final``, ``signoff-top`` needs
-``top-final``). ``vectors``, ``fourstate-rtl`` and ``stage-selftest`` need
+``top-change``). ``vectors``, ``fourstate-rtl`` and ``stage-selftest`` need
 no stage.
 
 Each entry is one ``make`` of its target. Earlier stages are given to that
@@ -145,6 +160,11 @@ A stage's hash covers:
      - ``flow/eco/eco.mk``, ``eco.tcl``
    * - ``top-final``
      - ``flow/gsdf_top/pre_final_report.tcl`` (and ``mesh.tcl``)
+   * - ``top-change``
+     - ``constraints/gsdf_top_shift.sdc``, ``flow/change/change.mk``,
+       ``scan.tcl``, ``scan_enable.tcl``, ``check.tcl``, ``frozen.tcl``,
+       ``common.tcl``, ``pre_final_report.tcl``, ``flow/eco/eco.mk``,
+       ``eco.tcl``
 
 A stage's outputs are the files that ORFS's rules name for it, in the order
 in which they are made (for the floorplan ``2_1_floorplan.odb`` and

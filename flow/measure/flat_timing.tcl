@@ -238,6 +238,118 @@ proc describe_reach {kinds} {
   return [join [lmap {kind count} $kinds { format "%d %s" $count $kind }] {, }]
 }
 
+# a pin's property in ps, or "" where the timer has no finite value (a check without a clock,
+# a pin that no path reaches)
+proc finite {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} { return "" }
+  return $value
+}
+
+# the largest (max) or smallest (min) finite rise or fall value of a pin property over some pins
+proc extreme {side property pins} {
+  set values {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set value [finite $pin ${property}_$edge]
+      if {$value ne ""} { lappend values $value }
+    }
+  }
+  if {![llength $values]} { error "no finite $property at [get_full_name [lindex $pins 0]] or [llength $pins] pins with it" }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+# the buffers and inverters of the top's scan_en tree, from the port on: their number and the
+# largest number of them between the port and a load
+proc scan_enable_tree {port} {
+  set cells 0
+  set depth 0
+  set drivers [list $port]
+  while {[llength $drivers]} {
+    set next {}
+    foreach driver $drivers {
+      set loads [expr {$driver eq $port ? [net_pins $port input] :
+        [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]}]
+      foreach load $loads {
+        if {[get_property $load is_hierarchical]} continue
+        set cell [get_property [$load instance] liberty_cell]
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} continue
+        lappend next {*}[get_pins -of_objects [$load instance] -filter "direction == output"]
+      }
+    }
+    if {![llength $next]} break
+    incr cells [llength $next]
+    incr depth
+    set drivers $next
+  }
+  return [list $cells $depth]
+}
+
+# scan_en in shift, from the top's port to the endpoints of each level: their number by pin,
+# worst slack and slew there, and in each partition instance the arrival at the cells behind
+# its pin, in ps from the mean early or late clock arrival at the instance's registers. It
+# fails where scan_en is held, where a slack is negative, or where an endpoint has no clock.
+proc time_scan_enable {} {
+  set port [get_ports scan_en]
+  set value [sta::pin_sim_logic_value [lindex [net_pins $port input] 0]]
+  if {$value in {0 1}} {
+    fail "scan_en is held at $value in shift, so its change between shift and capture is timed nowhere"
+    return
+  }
+  set ends {}
+  foreach end [get_fanout -from $port -endpoints_only -flat -trace_arcs timing] {
+    dict lappend ends [level_of [get_full_name $end]] $end
+  }
+  set arrivals [clock_arrivals]
+  lassign [scan_enable_tree $port] cells depth
+  say "\nscan_en in shift, free in the constraints: endpoints by level, worst slack and slew there, and each\
+    partition's arrival behind its pin from the mean clock arrival at its registers"
+  say [format "top's tree: %d buffers and inverters, up to %d between the port and a load; slew at the port's\
+    loads up to %.1f ps" $cells $depth [extreme max slew_max [lmap pin [net_pins $port input] {
+      if {[get_property $pin is_hierarchical]} continue; set pin }]]]
+  foreach level [concat top $::partitions] {
+    if {![dict exists $ends $level]} {
+      fail "scan_en reaches no endpoint in $level"
+      continue
+    }
+    set pins [dict get $ends $level]
+    set names {}
+    foreach pin $pins { dict incr names [get_property $pin lib_pin_name] }
+    set line [format "%-8s %s" $level [join [lmap {name count} $names { format "%d %s" $count $name }] {, }]]
+    foreach check $::checks {
+      set name [dict get $::check_name $check]
+      set unclocked {}
+      set worst {}
+      foreach pin $pins {
+        set slack [finite $pin slack_$check]
+        if {$slack eq ""} {
+          lappend unclocked [get_full_name $pin]
+        } elseif {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name $pin]]
+        }
+      }
+      if {[llength $unclocked]} {
+        fail [format "%d of %d scan_en endpoints in %s have no %s check in shift, e.g. %s" [llength $unclocked] \
+          [llength $pins] $level $name [join [lrange $unclocked 0 2] {, }]]
+      }
+      if {$worst eq ""} continue
+      append line [format ", %s %.1f ps at %s" $name {*}$worst]
+      if {[lindex $worst 0] < 0} { fail [format "scan_en %s slack in %s is negative, %.1f ps at %s" $name $level {*}$worst] }
+    }
+    append line [format ", slew up to %.1f ps" [extreme max slew_max $pins]]
+    if {$level ne "top"} {
+      lassign [level_clock $arrivals $level] early late
+      set loads [net_pins [get_pins $level/scan_en] input]
+      append line [format "; behind the pin: slew up to %.1f ps" [extreme max slew_max $loads]]
+      if {"max" in $::checks} {
+        append line [format ", arrival late %.1f ps" [expr {[extreme max arrival_max $loads] - $late}]]
+      }
+      append line [format ", early %.1f ps" [expr {[extreme min arrival_min $loads] - $early}]]
+    }
+    say $line
+  }
+}
+
 # the worst equivalent external delay of each port of one instance against its group's budget
 proc judge_partition {partition times} {
   set figures {}
@@ -345,6 +457,16 @@ measure "flat timing $mode $corner" {
     set tns [ps [sta::total_negative_slack_cmd $check]]
     say [format "%s WNS %.1f ps, TNS %.1f ps" [dict get $check_name $check] $wns $tns]
     if {$wns < 0} { fail "[dict get $check_name $check] slack is negative" }
+  }
+
+  # the shift constraints leave scan_en free, so that its change between shift and capture is
+  # timed. The partition's shift constraints and the budget table's shift rows take the shift
+  # cycles, with scan_en at 1, so the check holds it there once it has been timed
+  if {$mode eq "shift"} {
+    time_scan_enable
+    set_case_analysis 1 [get_ports scan_en]
+    say "scan_en held at 1 from here on, as the partition's shift constraints and the budget table's shift\
+      rows take it"
   }
 
   # worst paths inside each partition instance, from its registers to its registers, to compare

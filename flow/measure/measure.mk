@@ -17,13 +17,14 @@ MEASURE_OPENROAD ?= $(OPENROAD)
 MEASURE_PART_DIR ?= build/gsdf_part
 MEASURE_TOP_DIR ?= build/gsdf_top
 MEASURE_PART_NETLIST ?= $(MEASURE_PART_DIR)/final.v
-MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_DIR)/final.v
+# the top as the change order patched it (make top-change)
+MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_DIR)/change/final.v
 MEASURE_PART_SPEF ?= $(MEASURE_PART_DIR)/final.spef
-MEASURE_TOP_SPEF ?= $(MEASURE_TOP_DIR)/final.spef
+MEASURE_TOP_SPEF ?= $(MEASURE_TOP_DIR)/change/final.spef
 MEASURE_PART_FLOORPLAN ?= $(MEASURE_PART_DIR)/floorplan.odb
 MEASURE_PART_PLACED ?= $(MEASURE_PART_DIR)/placed.odb
 MEASURE_PART_FINAL ?= $(MEASURE_PART_DIR)/final.odb
-MEASURE_TOP_FINAL ?= $(MEASURE_TOP_DIR)/final.odb
+MEASURE_TOP_FINAL ?= $(MEASURE_TOP_DIR)/change/final.odb
 MEASURE_CHANNEL_ODB ?= $(MEASURE_TOP_FINAL)
 
 # spef, or none for a run without wire delay, which its results say
@@ -214,3 +215,23 @@ measure-selftest:
 	  echo "PASS measure self-test: every measure failed on its bad inputs" >> $(MEASURE_SELFTEST)/selftest.txt; status=0; \
 	fi; \
 	cp $(MEASURE_SELFTEST)/selftest.txt $(MEASURE_RESULTS)/selftest.txt; cat $(MEASURE_RESULTS)/selftest.txt; exit $$status
+
+# the scan_en check of the flat shift timing must fail on bad inputs: scan_en held at 1 by the
+# constraints, its hold broken at the port, its setup broken into u_part1, and scan_en
+# endpoints behind a stopped clock gate. A case passes when the check fails with its line.
+MEASURE_SCAN_ENABLE_SELFTEST ?= $(MEASURE_WORK)/scan_enable_selftest
+.PHONY: measure-scan-enable-selftest
+measure-scan-enable-selftest: MEASURE_SELFTEST = $(MEASURE_SCAN_ENABLE_SELFTEST)
+measure-scan-enable-selftest:
+	rm -rf $(MEASURE_SELFTEST)
+	mkdir -p $(MEASURE_SELFTEST)
+	echo "# flow/measure/measure.mk (make measure-scan-enable-selftest)" > $(MEASURE_SELFTEST)/selftest.txt
+	$(call measure_case,scan_enable_held,measure-flat-shift-ss \
+	  MEASURE_SHIFT_SDC='$(MEASURE_SHIFT_SDC) $(MEASURE_CASES)/scan_enable_held.tcl',^FAIL scan_en is held at 1 in shift)
+	$(call measure_case,scan_enable_early,measure-flat-shift-ff \
+	  MEASURE_SHIFT_SDC='$(MEASURE_SHIFT_SDC) $(MEASURE_CASES)/scan_enable_early.tcl',^FAIL scan_en hold slack in top is negative)
+	$(call measure_case,scan_enable_late_partition,measure-flat-shift-ss \
+	  MEASURE_SHIFT_SDC='$(MEASURE_SHIFT_SDC) $(MEASURE_CASES)/scan_enable_late_partition.tcl',^FAIL scan_en setup slack in u_part1 is negative)
+	$(call measure_case,scan_enable_stopped_clock_gate,measure-flat-shift-ss \
+	  MEASURE_SHIFT_SDC='$(MEASURE_SHIFT_SDC) $(MEASURE_CASES)/stopped_clock_gate.tcl',^FAIL [0-9]+ of [0-9]+ scan_en endpoints in u_part2 have no)
+	cat $(MEASURE_SELFTEST)/selftest.txt; ! grep -q '^FAIL' $(MEASURE_SELFTEST)/selftest.txt

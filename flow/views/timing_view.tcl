@@ -1,39 +1,28 @@
-# Liberty timing view of the top at one corner, in a session of its own: with
-# several corners loaded the fast view gets the slow corner's delays.
-# env: VIEWS_CORNER (SS, TT or FF), VIEWS_TOP_ODB, VIEWS_TOP_SPEF, VIEWS_SDC,
-# VIEWS_PART_LIB, VIEWS_PIN_SLEW, VIEWS_PLATFORM, VIEWS_WORK, VIEWS_LIB
-set corner $::env(VIEWS_CORNER)
-set lib_dir $::env(VIEWS_PLATFORM)/lib/NLDM
+# Liberty timing view of the top in one mode and corner, in a session of its own: with
+# several corners loaded the fast view gets the slow corner's delays. The partitions are
+# timed by their netlists and parasitics, so that the clock tree's sinks are registers.
+# env: VIEWS_SDC, VIEWS_PIN_SLEW, VIEWS_WORK, VIEWS_LIB, VIEWS_ARRIVALS and the MEASURE_
+# variables of the flat design (flow/measure/flat_load.tcl)
+set measure [file join [file dirname [info script]] .. measure]
+set script [file join $measure flat_load.tcl]
+source [file join $measure common.tcl]
+source [file join $measure flat_load.tcl]
 
-# cells, the SRAMs' typical views and the partition's view of this corner
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib*] 0]
-  }
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $::env(VIEWS_PART_LIB)
-read_db $::env(VIEWS_TOP_ODB)
-
-# the functional constraints without their driving cell, which
+# the stand-alone constraints without their driving cell, which
 # write_timing_model would count into every arc
-set source [open $::env(VIEWS_SDC)]
+set name [file rootname [file tail $::env(VIEWS_LIB)]]
+set source [open [require_file $::env(VIEWS_SDC)]]
 set text [regsub -all -line {^\s*set_driving_cell.*$} [read $source] ""]
 close $source
 if {[string first set_driving_cell $text] >= 0} { error "views: a driving cell is left in the constraints" }
-set sdc $::env(VIEWS_WORK)/gsdf_top_$corner.sdc
+set sdc [file join $::env(VIEWS_WORK) $name.sdc]
 set sink [open $sdc w]
 puts $sink $text
 close $sink
-read_sdc $sdc
 
-# the final extraction, which must cover every net with a load
-read_spef $::env(VIEWS_TOP_SPEF)
-source [file join [file dirname [info script]] .. measure annotation.tcl]
-set bare [unannotated_drivers]
-if {[llength $bare]} { error "views: [llength $bare] loaded nets without parasitics, first [lrange $bare 0 4]" }
-set_propagated_clock [all_clocks]
+# both levels' netlists and parasitics, every loaded net annotated
+set env(MEASURE_SDC) $sdc
+load_flat
 set_clock_latency -source 0 [all_clocks]
 
 # setup and hold are single values timed at one input slew, as in the
@@ -41,7 +30,6 @@ set_clock_latency -source 0 [all_clocks]
 set pin_slew $::env(VIEWS_PIN_SLEW)
 set_input_transition $pin_slew [all_inputs -no_clocks]
 
-set name gsdf_top_[string tolower $corner]
 set lib $::env(VIEWS_LIB)
 write_timing_model -library_name $name -cell_name gsdf_top $lib
 
@@ -61,4 +49,47 @@ foreach port [all_inputs -no_clocks] {
 set file [open $lib w]
 puts -nonewline $file $text
 close $file
-puts "views: $name, $limited input pins limited to $pin_slew ps of slew, in $lib"
+say "views: $name, $limited input pins limited to $pin_slew ps of slew, in $lib"
+
+# early and late clock arrival at the register and SRAM clock pins, by clock, source edge and
+# the pin's edge. write_timing_model sets the derates aside while it builds the model, so the
+# view's clock-tree values are compared with the arrivals without them; the derated ones are
+# for the record. Clock gates pass the clock on and are no sinks.
+source /opt/signoff/sdc.tcl
+proc sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  set count {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    if {[::clock_arrival::active_edge $vertex] eq ""} continue
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+          lassign $key clock corner source
+          set time [ps $time]
+          set at [list $clock $source $edge $side]
+          dict set found $at [expr {[dict exists $found $at] ? [tcl::mathfunc::$side $time [dict get $found $at]] : $time}]
+          dict incr count $at
+        }
+      }
+    }
+  }
+  return [dict map {at time} $found { list $time [dict get $count $at] }]
+}
+
+set derated [sink_arrivals]
+unset_timing_derate
+set arrivals [sink_arrivals]
+set file [open $::env(VIEWS_ARRIVALS) w]
+puts $file "# arrivals in ps at the clock pins of registers and SRAMs, in the session that wrote [file tail $lib]"
+puts $file "# clock, source edge, pin edge, early or late, without derates, with derates, pins"
+dict for {at values} $arrivals {
+  lassign $at clock source edge side
+  lassign $values time count
+  set with [lindex [dict get $derated $at] 0]
+  puts $file [format "%s %s %s %s %.3f %.3f %d" $clock $source $edge [expr {$side eq "min" ? "early" : "late"}] $time $with $count]
+}
+close $file
+say "views: clock arrivals of [file tail $lib] in $::env(VIEWS_ARRIVALS)"
+close $::results

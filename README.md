@@ -20,6 +20,19 @@ the project's own passes, the flat check of the partition budgets included
 (`make signoff`: PASS, 35 of 35 entries). Release 1.0 (commit a539c65, tag
 `v1.0`, run R1) missed that one check.
 
+Release 1.2 is in progress and not signed off. It keeps the RTL of 1.1:
+the bench run `clear` shows that the counters' clearing rule already holds
+(`runs/counter_clear_bench.txt`). It changes the signed-off top by a change
+order (`make top-change`, change order document), which repairs the
+`scan_en` tree for the shift mode, where `scan_en` is now timed at the top,
+and it brings the hand-off views' fixes: the clock trees' sinks are the
+registers, shift-mode views, stand-alone constraints read back in OpenSTA,
+and a record with paths relative to the project. The top's sign-off
+configuration names the patched top (`build/gsdf_top/change/`), which no run
+has built yet, so `make signoff` does not sign the top off until the change
+order has run on the 1.1 final (section State, Open). The table below gives
+release 1.1's figures.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6, signed off again in R2 |
@@ -108,17 +121,38 @@ Closed:
 - `make signoff` (alias `make results`): every stage and check in one run,
   a stage redone only when its inputs' content changes (`doc/rebuild.rst`,
   `make stage-selftest`).
+- The counters' clearing rule and saturation: the bench run `clear`, written
+  from the specification, passes on the 1.1 RTL (16 of 16 counts) and fails
+  on a candidate change (16 mismatches), so the RTL stays at 1.1; bounded
+  proofs of the counters (`make counter-proof`) run in CI, with seven bad
+  copies that fail.
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
 Open (each miss would be a row of `signoff/pending`; the list has none):
-- The timing views: the top's Liberty views carry the tree's clock
-  insertion as the timer computes it through the partitions' clock pins,
-  which is no basis for balancing the chip's clock; the integration notes
-  give the measured arrivals instead.
-- No `make signoff` has run from an empty build folder. R1 and R2 resumed
-  from stamps that earlier runs of the same inputs wrote; by the sum of the
-  stage times such a run takes about 8.7 h on 8 threads.
+- Release 1.2. The change order (`make top-change`) has run only in parts,
+  on stand-ins (change order document, section "Trials on stand-ins"): no
+  run has patched the 1.1 final, so the sign-off of the patched top, its
+  `[frozen]` check against the 1.1 layout, the netlist simulation, the
+  four-state check, the scan flush and the flat check on it have not run.
+- `scan_en` in shift. With `scan_en` free in the top's shift constraints,
+  the top's own SE pins miss hold on the 1.1 layout's databases before the
+  ECO stage (-41.3 ps at FF after the clock tree, -25.3 ps after global
+  route, flat check of run R3's databases); sign-off's shift mode now times
+  these pins, so the 1.1 final would fail it without the change order.
+- The hand-off views of 1.2 have run only on stand-ins of the top (R3's
+  databases after the clock tree and after global route): there the clock
+  trees' minimum lies below their maximum at every corner and mode.
+  `runs/views.txt` still lists R2's views of 1.1.
+- Run R3 (`runs/runs.rst`), the stages of `make signoff` up to `top-final`
+  from an empty build folder, in a clean clone of d23caac on 8 threads, is
+  the first from an empty build folder. At this commit it has not ended:
+  its partition stages and the partition's sign-off repeat P6's figures to
+  the last digit, and `top-grt` ends at R2's recorded figures (setup
+  +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair); it was in
+  `top-route` when this was written. R2's databases no longer exist, so the
+  rebuilt 1.1 final can be compared with R2's recorded figures only, not
+  cell by cell.
 - The sign-off of the top times the partitions by their abstract. The
   budget view, which is stricter on 688 ports, is read only by the ECO
   stage and, through the flat check, by `make measures`.
@@ -209,6 +243,9 @@ Other targets:
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
 | `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
+| `make top-change`, `change-selftest` | the change order on the 1.1 final (`doc/change_order.rst`): the scan enable step, the incremental route, ECO rounds where needed, the finish and the `[frozen]` except list; and its failing bad inputs |
+| `make counter-proof`, `counter-proof-selftest` | bounded proofs of the miss and drop counters (smtbmc with z3), and the seven bad copies that must fail |
+| `make measure-scan-enable-selftest` | the flat check's `scan_en` part in shift, and its four failing bad inputs |
 | `make views`, `views-selftest` | the hand-off views in `build/views/` and their listing in `runs/views.txt`, and their failing bad inputs |
 | `make signoff` (alias `make results`), `signoff-plan`, `stage-selftest` | every result above, in order, from the committed files; what it would redo and why; the self-test of its stage decisions |
 
@@ -254,14 +291,18 @@ Other targets:
 - The four-state check of the RTL is X-optimistic (an `if` on an unknown
   condition takes the else branch); the netlist runs are the pessimistic
   ones.
-- In both of the top's constraint modes `scan_en` and `scan_mode` are held
-  constant, so their own transitions are never timed at the top.
+- `scan_mode` is held constant in both of the top's modes (0 in func, 1 in
+  shift), so its own transition is never timed; `scan_en` is free in shift
+  and timed there (integration notes, section Partition budgets).
 - The flat check reads run-time copies of the kit's sequential Liberty
   files without the condition that makes OpenSTA stop a clock gate whose SE
   is held at 1; a kit whose text differs leaves the copies unchanged, and the
   check then fails on the registers left without a clock.
-- The top's Liberty views in `make views` carry the tree's clock insertion as
-  the timer computes it through the partitions' clock pins (minimum above
-  maximum at SS), which is no basis for balancing the chip's clock; the
-  integration notes give the measured arrivals instead.
+- The top's Liberty views are nominal delays: `write_timing_model` sets the
+  constraints' derates aside, so the chip's own on-chip variation applies to
+  them. Their stand-alone constraints name the reference registers that the
+  final SPEF gives; sign-off's own extraction could choose others. The
+  stand-alone constraints are checked by reading them into OpenSTA, not by
+  comparing their timing with the committed constraints' (that was done once
+  by hand, on a stand-in).
 
