@@ -196,8 +196,9 @@ Trials on stand-ins
 -------------------
 
 The 1.1 final database was not yet built when the stage was written, so the
-stage was tried on databases of the ``make signoff`` run of d23caac from an
-empty build folder (8 threads), copied into a folder of their own, with 4
+stage was tried on databases of run R3 (run record: the stages of
+``make signoff`` up to ``top-final`` from an empty build folder, d23caac,
+8 threads), copied into a folder of their own, with 4
 threads; the stage's parts were run with its own scripts and variables.
 
 Trial S1, the partition after its detailed route (``5_route.odb`` of that
@@ -249,6 +250,29 @@ with which the scan enable step was tried on its own (on the top after the
 clock tree: 5 delay cells, hold from -45.5 to +11.4 ps at FF; after global
 route: 3, from -23.7 to +10.3 ps): the flow's ``DONT_USE_CELLS`` bars
 ``HB4xp67`` by its ``*xp*`` pattern.
+
+Trial S3, ``make top-change`` on the top after its detailed route
+(``5_route.odb`` of that run, before its ECO stage) as the start, with the
+stage's defaults (``BUFx4_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``, 10 ps),
+4 threads, no ECO round (``CHANGE_ECO_ROUNDS=0``, since the start misses
+setup in func before the ECO stage) and its own except file. The check of
+the start in shift, on its extraction, read setup +5,655.5 ps and hold
+-12.7 ps at SS, setup +6,572.4 ps and hold -28.8 ps at FF, all at
+``u_tile_fill/read_load[1]`` (SE), and 66 slew pins (those that the ECO
+stage repairs in func; the 1.1 final has none). The step found no pin of
+the ``scan_en`` tree over its slew limit less 10% (worst 99.3 ps) and added
+4 ``BUFx2_ASAP7_75t_R`` at the port: hold on its estimate +87.5 ps at SS
+and +16.9 ps at FF, setup +5,541.8 ps; no cell of the start moved, and 5
+nets had other pins. The router's incremental pass over the die took
+25.6 min and left 151 violations; its first repair pass had 77 left after
+17 min when this record was written, so the route, the check after it and
+the stage's end are not yet known. A route this slow for five nets is a
+risk to the stage's time on the 1.1 final.
+
+A separate finish of that start (``do-finish do-gds`` in the variant
+``change`` with the stage's hook, 5 min) and the comparison with the start
+(``flow/change/frozen.tcl``) gave a GDS and no cell or net changed: the
+finish adds nothing that the frozen check would count.
 
 Not tried: the whole stage on a routed top. No routed top of that run
 existed while the stage was written, so the scan session's route, the check

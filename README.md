@@ -131,7 +131,10 @@ Closed:
 
 Open (each miss would be a row of `signoff/pending`; the list has none):
 - Release 1.2. The change order (`make top-change`) has run only in parts,
-  on stand-ins (change order document, section "Trials on stand-ins"): no
+  on stand-ins (change order document, section "Trials on stand-ins"; on
+  R3's routed top before its ECO stage the scan enable step added 4 delay
+  cells at the port, and the router's incremental pass for its 5 nets took
+  25.6 min and left 151 violations, still being repaired): no
   run has patched the 1.1 final, so the sign-off of the patched top, its
   `[frozen]` check against the 1.1 layout, the netlist simulation, the
   four-state check, the scan flush and the flat check on it have not run.
@@ -149,8 +152,9 @@ Open (each miss would be a row of `signoff/pending`; the list has none):
   the first from an empty build folder. At this commit it has not ended:
   its partition stages and the partition's sign-off repeat P6's figures to
   the last digit, and `top-grt` ends at R2's recorded figures (setup
-  +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair); it was in
-  `top-route` when this was written. R2's databases no longer exist, so the
+  +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair), and the
+  ECO stage starts from R2's figures (setup -40.4 ps on the budget view, 66
+  slew pins); it was in the ECO stage's first round when this was written. R2's databases no longer exist, so the
   rebuilt 1.1 final can be compared with R2's recorded figures only, not
   cell by cell.
 - The sign-off of the top times the partitions by their abstract. The
