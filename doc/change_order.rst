@@ -264,10 +264,17 @@ the ``scan_en`` tree over its slew limit less 10% (worst 99.3 ps) and added
 4 ``BUFx2_ASAP7_75t_R`` at the port: hold on its estimate +87.5 ps at SS
 and +16.9 ps at FF, setup +5,541.8 ps; no cell of the start moved, and 5
 nets had other pins. The router's incremental pass over the die took
-25.6 min and left 151 violations; its first repair pass had 77 left after
-17 min when this record was written, so the route, the check after it and
-the stage's end are not yet known. A route this slow for five nets is a
-risk to the stage's time on the 1.1 final.
+25.6 min and left 151 violations, and its first repair pass ended with 0;
+the detailed route took 4,523 s (75.4 min) in all, with no open net. A route
+this slow for five nets is a risk to the stage's time on the 1.1 final. The
+check after it, on its extraction, read in shift hold -4.3 ps at SS and
++4.0 ps at FF (the worst FF path now a ``tile_tdata`` input, no longer
+``scan_en``), setup +5,541.8 ps, and the start's 66 slew pins; in func it
+was not clean either (setup, hold at SS and the slew pins, which the base
+ECO stage repairs on this start). The stage then stopped, as written, on
+"shift not clean, which the ECO rounds in func do not repair" (66 min in
+all). The start of the real stage, the 1.1 final, has neither the slew pins
+nor the func misses.
 
 A separate finish of that start (``do-finish do-gds`` in the variant
 ``change`` with the stage's hook, 5 min) and the comparison with the start

@@ -133,8 +133,9 @@ Open (each miss would be a row of `signoff/pending`; the list has none):
 - Release 1.2. The change order (`make top-change`) has run only in parts,
   on stand-ins (change order document, section "Trials on stand-ins"; on
   R3's routed top before its ECO stage the scan enable step added 4 delay
-  cells at the port, and the router's incremental pass for its 5 nets took
-  25.6 min and left 151 violations, still being repaired): no
+  cells at the port, its 5 nets routed clean in 75.4 min, and the stage
+  then stopped on that start's own misses, which the base ECO stage
+  repairs): no
   run has patched the 1.1 final, so the sign-off of the patched top, its
   `[frozen]` check against the 1.1 layout, the netlist simulation, the
   four-state check, the scan flush and the flat check on it have not run.
