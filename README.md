@@ -155,7 +155,9 @@ Open (each miss would be a row of `signoff/pending`; the list has none):
   the last digit, and `top-grt` ends at R2's recorded figures (setup
   +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair), and the
   ECO stage starts from R2's figures (setup -40.4 ps on the budget view, 66
-  slew pins); it was in the ECO stage's first round when this was written. R2's databases no longer exist, so the
+  slew pins) and ends its first round at R2's -40.8 ps; the run ended in
+  the ECO stage's second round, when this session stopped, so `top-eco`
+  and `top-final` have no stamp yet. R2's databases no longer exist, so the
   rebuilt 1.1 final can be compared with R2's recorded figures only, not
   cell by cell.
 - The sign-off of the top times the partitions by their abstract. The
