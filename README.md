@@ -150,14 +150,13 @@ Open (each miss would be a row of `signoff/pending`; the list has none):
   `runs/views.txt` still lists R2's views of 1.1.
 - Run R3 (`runs/runs.rst`), the stages of `make signoff` up to `top-final`
   from an empty build folder, in a clean clone of d23caac on 8 threads, is
-  the first from an empty build folder. At this commit it has not ended:
-  its partition stages and the partition's sign-off repeat P6's figures to
+  the first from an empty build folder. It did not end: its partition stages and the partition's sign-off repeat P6's figures to
   the last digit, and `top-grt` ends at R2's recorded figures (setup
   +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair), and the
   ECO stage starts from R2's figures (setup -40.4 ps on the budget view, 66
-  slew pins) and ends its first round at R2's -40.8 ps; the run ended in
-  the ECO stage's second round, when this session stopped, so `top-eco`
-  and `top-final` have no stamp yet. R2's databases no longer exist, so the
+  slew pins) and ends its first round at R2's -40.8 ps; the run was
+  stopped in the ECO stage's second round, so `top-eco` and `top-final`
+  have no stamp yet. R2's databases no longer exist, so the
   rebuilt 1.1 final can be compared with R2's recorded figures only, not
   cell by cell.
 - The sign-off of the top times the partitions by their abstract. The
