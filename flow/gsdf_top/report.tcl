@@ -96,7 +96,7 @@ proc port_registers {} {
 }
 
 set out [open $::env(TOP_REPORT) w]
-puts $out "# made by flow/gsdf_top/report.tcl (make top-report TOP_STAGE=$stage)"
+puts $out "# made by flow/gsdf_top/report.tcl (make top-report TOP_STAGE=$stage), flow variant [file tail $::env(RESULTS_DIR)]"
 puts $out "gsdf_top, stage $stage, parasitics from $::env(TOP_PARASITICS), clocks [expr {$built ? {propagated} : {ideal}}]"
 puts $out "standard cells: $cells, macros: $macros"
 foreach clock {core_clk ctrl_clk} {

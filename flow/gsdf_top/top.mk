@@ -156,8 +156,11 @@ TOP_STAGE ?= 3_place
 TOP_STAGE_VIEWS = 3_place:placed:placement 4_cts:cts:placement 5_1_grt:grt:global_route \
   5_route:routed:extraction 6_final:final:extraction
 TOP_STAGE_VIEW = $(subst :, ,$(filter $(TOP_STAGE):%,$(TOP_STAGE_VIEWS)))
-# the final stage runs in the flow variant eco (top-final)
-TOP_STAGE_VARIANT = $(if $(filter 6_final,$(TOP_STAGE)),eco,base)
+# the final stage runs in the flow variant eco (top-final), the change order's in the variant
+# change (top-change); TOP_FINAL_VARIANT and TOP_FINAL_ODB name the final that is reported
+TOP_FINAL_VARIANT ?= eco
+TOP_FINAL_ODB ?= $(TOP_BUILD)/final.odb
+TOP_STAGE_VARIANT = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_FINAL_VARIANT),base)
 top-report:
 	test -n '$(TOP_STAGE_VIEW)'
 	mkdir -p $(TOP_REPO)/runs
@@ -167,9 +170,11 @@ top-report:
 
 top-images:
 	mkdir -p $(TOP_REPO)/runs
-	for view in floorplan:floorplan placement:placed placement:final; do \
-	  QT_QPA_PLATFORM=offscreen TOP_VIEW=$${view%%:*} TOP_RESOLUTION=0.4 TOP_AREA= \
-	  TOP_ODB=$(TOP_BUILD)/$${view##*:}.odb TOP_IMAGE=$(TOP_REPO)/runs/gsdf_top_$${view##*:}.png \
+	for view in floorplan:floorplan:$(TOP_BUILD)/floorplan.odb placement:placed:$(TOP_BUILD)/placed.odb \
+	    placement:final:$(TOP_FINAL_ODB); do \
+	  kind=$${view%%:*}; rest=$${view#*:}; \
+	  QT_QPA_PLATFORM=offscreen TOP_VIEW=$$kind TOP_RESOLUTION=0.4 TOP_AREA= \
+	  TOP_ODB=$${rest#*:} TOP_IMAGE=$(TOP_REPO)/runs/gsdf_top_$${rest%%:*}.png \
 	  $(TOP_OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/image.tcl || exit 1; \
 	done
 

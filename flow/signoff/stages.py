@@ -114,8 +114,10 @@ STAGES = [
      "outputs": ["{CHANGE_FIGURES}", "{CHANGE_FROZEN}"]
                 + [f"{{CHANGE_OUT}}/final.{kind}" for kind in ["odb", "gds", "v", "spef"]]},
     {"name": "change-selftest", "run": ["change-selftest"], "needs": ["top-final"]},
-    {"name": "top-report", "run": ["top-report", "TOP_STAGE=6_final"], "needs": ["top-final"]},
-    {"name": "top-images", "run": ["top-images"], "needs": ["top-final"]},
+    # the timing excerpt and the pictures of the patched top
+    {"name": "top-report", "run": ["top-report", "TOP_STAGE=6_final", "TOP_FINAL_VARIANT=change"],
+     "needs": ["top-change"]},
+    {"name": "top-images", "run": ["top-images", "TOP_FINAL_ODB=$(CHANGE_OUT)/final.odb"], "needs": ["top-change"]},
     {"name": "signoff-top", "run": ["signoff-top"], "needs": ["top-change"]},
     {"name": "gatesim-figures", "run": ["gatesim-figures"], "needs": ["top-change"]},
 
