@@ -148,6 +148,14 @@ Open (each miss would be a row of `signoff/pending`; the list has none):
   databases after the clock tree and after global route): there the clock
   trees' minimum lies below their maximum at every corner and mode.
   `runs/views.txt` still lists R2's views of 1.1.
+- Run R4 (`runs/runs.rst`), `make signoff` of 99ec223 resuming from R3's
+  stamps: `top-eco` (226.6 min; rounds end at -40.8, -15.8, -1.6 and
+  +14.8 ps, R2's figures) and `top-final` are now built and stamped, so the
+  1.1 final exists again. `top-change` failed after 3.5 min: the start
+  reads hold -12.8 ps at FF on the `scan_en` path in shift, and the scan
+  session stopped in the scan enable step with EST-0104 (inconsistent
+  parasitics state), so the change order, the top's sign-off and every
+  check after it did not run (FAIL, 11 of 40 entries).
 - Run R3 (`runs/runs.rst`), the stages of `make signoff` up to `top-final`
   from an empty build folder, in a clean clone of d23caac on 8 threads, is
   the first from an empty build folder. It did not end: its partition stages and the partition's sign-off repeat P6's figures to
