@@ -168,9 +168,6 @@ ci-flow: part-global-place
 # timing ECO on a routed database
 -include flow/eco/eco.mk
 
-# the change order on the signed-off top
--include flow/change/change.mk
-
 # hand-off views for the chip integrator, and their self-test
 -include flow/views/views.mk
 

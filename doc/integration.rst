@@ -554,30 +554,30 @@ which mode the flat timing check judges each group.
      - ``op_valid``, ``op_last``, ``op_pose``, ``op_sphere``, ``op_tag``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
-       SI and ``scan_mode`` holds the clock gates open: no value at these pins
-       is loaded
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been
+       timed, so every flop takes SI and ``scan_mode`` holds the clock gates
+       open: no value at these pins is loaded
    * - window inputs
      - ``win_valid``, ``win_zodd``, ``win_addr``, ``win_data``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
-       SI and ``scan_mode`` holds the clock gates open: no value at these pins
-       is loaded
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been
+       timed, so every flop takes SI and ``scan_mode`` holds the clock gates
+       open: no value at these pins is loaded
    * - configuration inputs
      - ``cfg_origin_x``, ``cfg_origin_y``, ``cfg_origin_z``, ``cfg_margin``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
-       SI and ``scan_mode`` holds the clock gates open: no value at these pins
-       is loaded
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been
+       timed, so every flop takes SI and ``scan_mode`` holds the clock gates
+       open: no value at these pins is loaded
    * - reset
      - ``rst_n``
      - 300 / 0
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so every flop takes
-       SI and ``scan_mode`` holds the clock gates open: no value at these pins
-       is loaded
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been
+       timed, so every flop takes SI and ``scan_mode`` holds the clock gates
+       open: no value at these pins is loaded
    * - scan enable and test mode
      - ``scan_en``, ``scan_mode``
      - 300 / 0
@@ -599,8 +599,9 @@ which mode the flat timing check judges each group.
        ``part_res_miss``
      - 300 / -50
      - 2000 / 0
-     - in func only; in shift, ``scan_en`` is held at 1 once it has been timed, so the top's result
-       station takes SI: no value at these pins is loaded
+     - in func only; in shift, ``scan_en`` is held at 1 once it has been
+       timed, so the top's result station takes SI: no value at these pins is
+       loaded
    * - scan outputs
      - ``scan_out``
      - 300 / 0

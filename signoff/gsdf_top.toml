@@ -1,5 +1,4 @@
-# the except list of [frozen] is made by the change order's stage (make top-change)
-include = ["signoff/gsdf_top.limits.toml", "signoff/gsdf_top_frozen.toml"]
+include = "signoff/gsdf_top.limits.toml"
 design = "design.json"
 
 # ctrl_clk is divided from core_clk outside, with coincident rising edges
@@ -25,21 +24,10 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# the synthesis netlist of the 1.1 RTL, which the change order keeps; the layout patched by the
-# change order (make top-change, the change order document)
 [files]
 synth = "build/gsdf_top/synth.v"
-odb = "build/gsdf_top/change/final.odb"
-gds = "build/gsdf_top/change/final.gds"
-
-# The change order patches the signed-off layout of 1.1: it adds the scan enable tree's buffers
-# and delay cells, and the ECO rounds, where its check needs them, size cells and add buffers.
-# The cells of the start that an ECO round resized and its legalization moved are listed under
-# except, in the file that the stage writes; the frozen check counts no filler
-[frozen]
-start = "build/gsdf_top/final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "change order on the 1.1 layout (make top-change): cells that an ECO round resized and its legalization moved"
+odb = "build/gsdf_top/final.odb"
+gds = "build/gsdf_top/final.gds"
 
 # the hardened partition, by its abstract and the partition run's layout
 [[macro]]

@@ -1,3 +1,6 @@
+# Not part of make signoff or CI: the layout of the present RTL is built from synthesis, with
+# the scan enable step in the top's global route (flow/gsdf_top/scan_enable.tcl). This stage and
+# its scripts run at commit a6d6f3d, where the Makefile includes this file.
 # The change order on the signed-off top (doc/change_order.rst). The RTL stays at release 1.1.
 # On the final layout of 1.1 the stage repairs the scan enable tree of the shift mode, routes
 # again the nets whose pins changed, runs timing ECO rounds only where its check finds negative

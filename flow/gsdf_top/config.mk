@@ -6,12 +6,8 @@ TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 TOP_REPO ?= $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-# sources: the top's RTL; gsdf_part is a black box by its Liberty view. The layout of
-# release 1.1, which the counter change order patches, is built from the 1.1 units in
-# rtl/base, taken in their places in the list; the change order passes the present RTL
-TOP_BASE_RTL = $(wildcard $(TOP_REPO)/rtl/base/*.v)
-TOP_RTL_FILES ?= $(foreach file,$(sort $(wildcard $(TOP_REPO)/rtl/top/*.v $(TOP_REPO)/rtl/common/*.v)),\
-  $(or $(filter %/$(notdir $(file)),$(TOP_BASE_RTL)),$(file)))
+# sources: the top's RTL; gsdf_part is a black box by its Liberty view
+TOP_RTL_FILES ?= $(sort $(wildcard $(TOP_REPO)/rtl/top/*.v $(TOP_REPO)/rtl/common/*.v))
 export VERILOG_FILES = $(TOP_RTL_FILES)
 export SDC_FILE = $(TOP_REPO)/constraints/gsdf_top_func.sdc
 export SYNTH_HIERARCHICAL = 1
@@ -91,6 +87,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 export GSDF_DROP_LAG_PS = 15
+# the scan enable step at the end of post_grt.tcl (scan_enable.tcl): the shift constraints,
+# the slew repair's buffer and the slow corner's slew margin (%), the delay cell at the port,
+# and the hold and setup margins (ps) of the scan_en paths at both corners
+export SCAN_ENABLE_SDC = $(TOP_REPO)/constraints/gsdf_top_shift.sdc
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_SLEW_MARGIN = 10
+export SCAN_ENABLE_DELAY = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_HOLD_MARGIN = 20
+export SCAN_ENABLE_SETUP_MARGIN = 15
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
 
 # the partition's layout joins the GDS, copied with its views by make

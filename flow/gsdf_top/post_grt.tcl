@@ -69,6 +69,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_on_route repair_setup_only
+
+# The scan enable step (scan_enable.tcl) in the shift mode, with scan_en free: buffers for slew
+# and delay cells at the port for hold, on the route's parasitics. The repairs above time func
+# only, where scan_en is held at 0. The new cells are legalized and their nets routed
+# incrementally. Hold margin 20 ps (SCAN_ENABLE_HOLD_MARGIN): on trial S3, the same step with
+# 10 ps on a routed top read +16.9 ps on its estimate and +4.0 ps once its nets were routed
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+source [file join [file dirname [info script]] scan_enable.tcl]
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

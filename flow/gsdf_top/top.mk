@@ -156,8 +156,8 @@ TOP_STAGE ?= 3_place
 TOP_STAGE_VIEWS = 3_place:placed:placement 4_cts:cts:placement 5_1_grt:grt:global_route \
   5_route:routed:extraction 6_final:final:extraction
 TOP_STAGE_VIEW = $(subst :, ,$(filter $(TOP_STAGE):%,$(TOP_STAGE_VIEWS)))
-# the final stage runs in the flow variant eco (top-final), the change order's in the variant
-# change (top-change); TOP_FINAL_VARIANT and TOP_FINAL_ODB name the final that is reported
+# the final stage runs in the flow variant eco (top-final); TOP_FINAL_VARIANT and TOP_FINAL_ODB
+# name the final that is reported
 TOP_FINAL_VARIANT ?= eco
 TOP_FINAL_ODB ?= $(TOP_BUILD)/final.odb
 TOP_STAGE_VARIANT = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_FINAL_VARIANT),base)

@@ -1,7 +1,7 @@
-# bus plan of the top on its latest database, the change order's patched top once it exists:
-# stations, wires, repeaters and stage slack of each bus, and the wires across each SRAM column
-# and channel, in runs/bus_plan.txt and the document made from it, doc/bus_plan.rst
-BUS_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,change/final.odb final.odb routed.odb placed.odb)))
+# bus plan of the top on its latest database: stations, wires, repeaters and stage slack of each
+# bus, and the wires across each SRAM column and channel, in runs/bus_plan.txt and the document
+# made from it, doc/bus_plan.rst
+BUS_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,final.odb routed.odb placed.odb)))
 BUS_WORK ?= $(TOP_REPO)/build/bus_plan
 BUS_THREADS ?= 2
 BUS_PYTHON ?= $(or $(PYTHON),python3)

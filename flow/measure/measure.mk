@@ -17,14 +17,13 @@ MEASURE_OPENROAD ?= $(OPENROAD)
 MEASURE_PART_DIR ?= build/gsdf_part
 MEASURE_TOP_DIR ?= build/gsdf_top
 MEASURE_PART_NETLIST ?= $(MEASURE_PART_DIR)/final.v
-# the top as the change order patched it (make top-change)
-MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_DIR)/change/final.v
+MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_DIR)/final.v
 MEASURE_PART_SPEF ?= $(MEASURE_PART_DIR)/final.spef
-MEASURE_TOP_SPEF ?= $(MEASURE_TOP_DIR)/change/final.spef
+MEASURE_TOP_SPEF ?= $(MEASURE_TOP_DIR)/final.spef
 MEASURE_PART_FLOORPLAN ?= $(MEASURE_PART_DIR)/floorplan.odb
 MEASURE_PART_PLACED ?= $(MEASURE_PART_DIR)/placed.odb
 MEASURE_PART_FINAL ?= $(MEASURE_PART_DIR)/final.odb
-MEASURE_TOP_FINAL ?= $(MEASURE_TOP_DIR)/change/final.odb
+MEASURE_TOP_FINAL ?= $(MEASURE_TOP_DIR)/final.odb
 MEASURE_CHANNEL_ODB ?= $(MEASURE_TOP_FINAL)
 
 # spef, or none for a run without wire delay, which its results say

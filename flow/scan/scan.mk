@@ -3,9 +3,8 @@ SCAN_WORK ?= $(CURDIR)/build/scan
 SCAN_FOLDER = $(abspath $(SCAN_WORK))
 SCAN_PART_NETLIST ?= $(firstword $(wildcard $(CURDIR)/build/gsdf_part/final.v \
   $(CURDIR)/build/gsdf_part/results/asap7/gsdf_part/base/6_final.v) $(CURDIR)/build/gsdf_part/final.v)
-# the top as the change order patched it (make top-change)
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CURDIR)/build/gsdf_top/change/final.v \
-  $(CURDIR)/build/gsdf_top/results/asap7/gsdf_top/change/6_final.v) $(CURDIR)/build/gsdf_top/change/final.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CURDIR)/build/gsdf_top/final.v \
+  $(CURDIR)/build/gsdf_top/results/asap7/gsdf_top/eco/6_final.v) $(CURDIR)/build/gsdf_top/final.v)
 SCAN_PART_RUN ?= part
 SCAN_TOP_RUN ?= top
 SCAN_THREADS ?= 2

@@ -1,5 +1,3 @@
-import glob
-import os
 
 # ORFS, its platform and its programs; {NAME} is the value of make variable NAME
 ORFS = ["{FLOW_HOME}/Makefile", "{FLOW_HOME}/scripts", "{FLOW_HOME}/util", "{FLOW_HOME}/platforms/asap7"]
@@ -10,10 +8,6 @@ PROGRAMS = ["openroad", "yosys", "klayout"]
 PART = ["flow/gsdf_part/config.mk", "constraints/gsdf_part_func.sdc"] + ORFS
 TOP = ["flow/gsdf_top/config.mk", "constraints/gsdf_top_func.sdc"] + ORFS
 
-# the base synthesis reads the 1.1 copies in rtl/base in place of the units of the same name
-BASE_UNITS = {os.path.basename(path) for path in glob.glob("rtl/base/*.v")}
-TOP_BASE_RTL = [path for path in sorted(glob.glob("rtl/top/*.v")) if os.path.basename(path) not in BASE_UNITS]
-TOP_BASE_RTL += ["rtl/base/*.v", "rtl/common/*.v"]
 
 
 def orfs_stage(name, follows, inputs, level, files):
@@ -75,14 +69,15 @@ STAGES = [
                  "gsdf_part_fast.sdc", "gsdf_part.gds"]]},
 
     # the top
-    orfs_stage("top-synth", "top-abstract", TOP + TOP_BASE_RTL + ["flow/gsdf_top/synth_keep.tcl"], "top", SYNTH),
+    orfs_stage("top-synth", "top-abstract", TOP + ["rtl/top/*.v", "rtl/common/*.v", "flow/gsdf_top/synth_keep.tcl"], "top", SYNTH),
     orfs_stage("top-floorplan", "top-synth", TOP + ["flow/gsdf_top/floorplan.tcl", "flow/gsdf_top/pdn.tcl",
                "flow/gsdf_top/stations.tcl", "flow/gsdf_top/scan_swap.tcl"], "top", FLOORPLAN),
     orfs_stage("top-place", "top-floorplan", TOP + ["flow/gsdf_top/global_place.tcl",
                "flow/gsdf_top/pre_resize.tcl", "flow/gsdf_top/place_repair.tcl"], "top", PLACE),
     orfs_stage("top-cts", "top-place", TOP + ["flow/gsdf_top/pre_cts.tcl", "flow/gsdf_top/post_cts.tcl"],
                "top", CTS),
-    orfs_stage("top-grt", "top-cts", TOP + ["flow/gsdf_top/global_route.tcl", "flow/gsdf_top/post_grt.tcl"],
+    orfs_stage("top-grt", "top-cts", TOP + ["flow/gsdf_top/global_route.tcl", "flow/gsdf_top/post_grt.tcl",
+               "flow/gsdf_top/balance.tcl", "flow/gsdf_top/scan_enable.tcl", "constraints/gsdf_top_shift.sdc"],
                "top", GRT),
     orfs_stage("top-route", "top-grt", TOP, "top", DRT),
 
@@ -101,41 +96,27 @@ STAGES = [
      "rules": ["flow/gsdf_top/top.mk top-final"], "variables": ["TOP_ORFS", "TOP_BUILD", "TOP_PART_GDS"],
      "programs": PROGRAMS,
      "outputs": [f"{{TOP_BUILD}}/final.{kind}" for kind in ["odb", "gds", "v", "spef"]]},
-    # the change order on the signed-off top, by flow/change, in the flow variant change: the scan
-    # enable step, the incremental route, ECO rounds where its check needs them, the finish
-    {"name": "top-change", "run": ["top-change"], "follows": "top-final",
-     "inputs": TOP + ["constraints/gsdf_top_shift.sdc", "flow/change/change.mk", "flow/change/scan.tcl",
-                      "flow/change/scan_enable.tcl", "flow/change/check.tcl", "flow/change/frozen.tcl",
-                      "flow/change/common.tcl", "flow/change/pre_final_report.tcl", "flow/eco/eco.mk",
-                      "flow/eco/eco.tcl"],
-     "rules": ["flow/change/change.mk top-change"],
-     "variables": ["TOP_ORFS", "TOP_BUILD", "TOP_ABSTRACT_DIR", "TOP_OPENROAD", "CHANGE_*"],
-     "programs": PROGRAMS,
-     "outputs": ["{CHANGE_FIGURES}", "{CHANGE_FROZEN}"]
-                + [f"{{CHANGE_OUT}}/final.{kind}" for kind in ["odb", "gds", "v", "spef"]]},
-    {"name": "change-selftest", "run": ["change-selftest"], "needs": ["top-final"]},
-    # the timing excerpt and the pictures of the patched top
-    {"name": "top-report", "run": ["top-report", "TOP_STAGE=6_final", "TOP_FINAL_VARIANT=change"],
-     "needs": ["top-change"]},
-    {"name": "top-images", "run": ["top-images", "TOP_FINAL_ODB=$(CHANGE_OUT)/final.odb"], "needs": ["top-change"]},
-    {"name": "signoff-top", "run": ["signoff-top"], "needs": ["top-change"]},
-    {"name": "gatesim-figures", "run": ["gatesim-figures"], "needs": ["top-change"]},
+    # the timing excerpt and the pictures of the final top
+    {"name": "top-report", "run": ["top-report", "TOP_STAGE=6_final"], "needs": ["top-final"]},
+    {"name": "top-images", "run": ["top-images"], "needs": ["top-final"]},
+    {"name": "signoff-top", "run": ["signoff-top"], "needs": ["top-final"]},
+    {"name": "gatesim-figures", "run": ["gatesim-figures"], "needs": ["top-final"]},
 
     # the project's own checks
     {"name": "part-scan-flush", "run": ["part-scan-flush"], "needs": ["part-final"]},
-    {"name": "top-scan-flush", "run": ["top-scan-flush"], "needs": ["top-change"]},
+    {"name": "top-scan-flush", "run": ["top-scan-flush"], "needs": ["top-final"]},
     {"name": "scan-flush-broken", "run": ["scan-flush-broken"], "needs": ["part-final"]},
     {"name": "fourstate-rtl", "run": ["fourstate-rtl"]},
     {"name": "counter-proof", "run": ["counter-proof"]},
     {"name": "counter-proof-selftest", "run": ["counter-proof-selftest"]},
-    {"name": "fourstate-netlist", "run": ["fourstate-netlist"], "needs": ["part-final", "top-change"]},
+    {"name": "fourstate-netlist", "run": ["fourstate-netlist"], "needs": ["part-final", "top-final"]},
     {"name": "fourstate-selftest", "run": ["fourstate-selftest"], "needs": ["part-final"]},
-    {"name": "measures", "run": ["measures"], "needs": ["part-final", "top-change"]},
-    {"name": "measure-selftest", "run": ["measure-selftest"], "needs": ["part-final", "top-change"]},
+    {"name": "measures", "run": ["measures"], "needs": ["part-final", "top-final"]},
+    {"name": "measure-selftest", "run": ["measure-selftest"], "needs": ["part-final", "top-final"]},
     {"name": "measure-scan-enable-selftest", "run": ["measure-scan-enable-selftest"],
-     "needs": ["part-final", "top-change"]},
-    {"name": "bus-plan", "run": ["bus-plan"], "needs": ["top-change"]},
-    {"name": "views", "run": ["views"], "needs": ["part-final", "top-change", "top-abstract"]},
-    {"name": "views-selftest", "run": ["views-selftest"], "needs": ["top-change"]},
+     "needs": ["part-final", "top-final"]},
+    {"name": "bus-plan", "run": ["bus-plan"], "needs": ["top-final"]},
+    {"name": "views", "run": ["views"], "needs": ["part-final", "top-final", "top-abstract"]},
+    {"name": "views-selftest", "run": ["views-selftest"], "needs": ["top-final"]},
     {"name": "stage-selftest", "run": ["stage-selftest"]},
 ]

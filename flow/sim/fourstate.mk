@@ -2,8 +2,7 @@ FOURSTATE_WORK ?= $(CURDIR)/build/fourstate
 FOURSTATE_FOLDER = $(abspath $(FOURSTATE_WORK))
 FOURSTATE_RTL ?= $(CURDIR)/rtl
 FOURSTATE_PART_NETLIST ?= $(CURDIR)/build/gsdf_part/final.v
-# the top as the change order patched it (make top-change)
-FOURSTATE_TOP_NETLIST ?= $(CURDIR)/build/gsdf_top/change/final.v
+FOURSTATE_TOP_NETLIST ?= $(CURDIR)/build/gsdf_top/final.v
 FOURSTATE_CELLS ?= $(FOURSTATE_FOLDER)/cells.v
 FOURSTATE_LEVELS ?= part top
 FOURSTATE_RESULT ?= $(CURDIR)/runs/fourstate.txt

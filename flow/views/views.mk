@@ -9,10 +9,9 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 3600
 
-# inputs, relative to the repository; a sign-off run's databases may be given instead.
-# The top is the patched top of the change order (make top-change), linked in change/.
+# inputs, relative to the repository; a sign-off run's databases may be given instead
 VIEWS_TOP_DIR ?= build/gsdf_top
-VIEWS_TOP_FINAL ?= $(VIEWS_TOP_DIR)/change/final
+VIEWS_TOP_FINAL ?= $(VIEWS_TOP_DIR)/final
 VIEWS_PART_DIR ?= build/gsdf_part
 VIEWS_ABSTRACT_DIR ?= $(VIEWS_TOP_DIR)/abstract
 VIEWS_TOP_ODB ?= $(VIEWS_TOP_FINAL).odb

@@ -1,31 +1,31 @@
-# The scan enable step of the change order (Change order, section "Scan enable step"). It
-# times the scan_en tree in the shift mode, with scan_en free, and repairs it: buffers where a
-# pin of the tree is over its slew limit, then delay cells at the port, between it and the
-# whole tree, until hold is met. New cells go on free sites next to what they drive; no other
-# cell moves. Legalization and routing are left to the session.
+# The scan enable step, sourced at the end of post_grt.tcl. It times the scan_en tree in the
+# shift mode, with scan_en free, and repairs it: buffers where a pin of the tree is over its slew
+# limit, then delay cells at the port, between it and the whole tree, until hold is met. New
+# cells go on free sites next to what they drive; no other cell moves. Legalization and the
+# incremental route are left to the caller.
 #
-# Sourced by flow/change/scan.tcl in its session, which holds the top's database with its
-# parasitics (the start's extraction, the placement's estimate for new nets), the Liberty of
-# the corners slow and fast and the constraints CHANGE_SDC. The step reads the shift
-# constraints, times and repairs, and reads CHANGE_SDC again at its end.
+# The session holds the globally routed top with the route's parasitics, the Liberty of the
+# corners slow and fast and the functional constraints GSDF_SDC. The step reads the shift
+# constraints, times and repairs, and reads GSDF_SDC again at its end, which sets every
+# constraint that the shift constraints set.
 #
-# env: CHANGE_SCAN_SDC (the shift constraints, read in order), CHANGE_SDC (the session's
-# constraints), CHANGE_SCAN_BUFFER (the buffer of the slew repair), CHANGE_SCAN_DELAY (the
-# cell of the delay chain at the port), CHANGE_SCAN_SLEW_MARGIN (% of each slew limit kept
-# free at the slow corner), CHANGE_SCAN_HOLD_MARGIN and CHANGE_SCAN_SETUP_MARGIN (ps, on the
-# scan_en paths at both corners), CHANGE_OUT (the step writes scan_enable.txt there), CORNERS
+# env: SCAN_ENABLE_SDC (the shift constraints, read in order), GSDF_SDC (the session's
+# constraints), SCAN_ENABLE_BUFFER (the buffer of the slew repair), SCAN_ENABLE_DELAY (the cell
+# of the delay chain at the port), SCAN_ENABLE_SLEW_MARGIN (% of each slew limit kept free at
+# the slow corner), SCAN_ENABLE_HOLD_MARGIN and SCAN_ENABLE_SETUP_MARGIN (ps, on the scan_en
+# paths at both corners), REPORTS_DIR (the step writes scan_enable.txt there), CORNERS
 namespace eval ::scan_enable {
-  foreach name {CHANGE_SCAN_SDC CHANGE_SDC CHANGE_SCAN_BUFFER CHANGE_SCAN_DELAY CHANGE_SCAN_SLEW_MARGIN
-      CHANGE_SCAN_HOLD_MARGIN CHANGE_SCAN_SETUP_MARGIN CHANGE_OUT CORNERS} {
+  foreach name {SCAN_ENABLE_SDC GSDF_SDC SCAN_ENABLE_BUFFER SCAN_ENABLE_DELAY SCAN_ENABLE_SLEW_MARGIN
+      SCAN_ENABLE_HOLD_MARGIN SCAN_ENABLE_SETUP_MARGIN REPORTS_DIR CORNERS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "scan_enable could not run: $name is not set" }
   }
-  foreach file [concat $::env(CHANGE_SCAN_SDC) $::env(CHANGE_SDC)] {
+  foreach file [concat $::env(SCAN_ENABLE_SDC) $::env(GSDF_SDC)] {
     if {![file readable $file]} { error "scan_enable could not run: no readable file $file" }
   }
   variable block [ord::get_db_block]
   variable added {}
-  file mkdir $::env(CHANGE_OUT)
-  variable report [open [file join $::env(CHANGE_OUT) scan_enable.txt] w]
+  file mkdir $::env(REPORTS_DIR)
+  variable report [open [file join $::env(REPORTS_DIR) scan_enable.txt] w]
 }
 
 proc ::scan_enable::say {line} {
@@ -144,8 +144,8 @@ proc ::scan_enable::figures {label} {
   say $line
 }
 
-# Free sites: the stretches of each row between the cells on it, by the row's lower edge. Fillers
-# count as free, since the session takes out those around the new cells before legalization
+# Free sites: the stretches of each row between the cells on it, by the row's lower edge. Fillers,
+# where there are any, count as free
 namespace eval ::scan_enable {
   variable rows {}
   variable spans {}
@@ -256,7 +256,7 @@ proc ::scan_enable::distance {a b} {
 # scan_mode reaches the clock gates' SE, the partitions' pins and the gates of the top's own
 # scan_out ports, none of them on a path from scan_en; so it is left free here, which gives
 # every register the clock arrival that it has with the gates held open
-::scan_enable::constrain $::env(CHANGE_SCAN_SDC)
+::scan_enable::constrain $::env(SCAN_ENABLE_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_propagated_clock [all_clocks]
@@ -272,7 +272,7 @@ namespace eval ::scan_enable {
   if {[llength $unclocked]} {
     error "scan_enable: [llength $unclocked] endpoints of scan_en are not timed, e.g. [lrange $unclocked 0 2]"
   }
-  say "shift constraints [join $::env(CHANGE_SCAN_SDC) {, }], scan_en and scan_mode free"
+  say "shift constraints [join $::env(SCAN_ENABLE_SDC) {, }], scan_en and scan_mode free"
   figures before
 }
 
@@ -282,7 +282,7 @@ namespace eval ::scan_enable {
 # driver and their centre, which halves the wire on each side. New nets are checked in turn
 proc ::scan_enable::repair_slew {} {
   variable buffers
-  set margin [expr {1 - $::env(CHANGE_SCAN_SLEW_MARGIN) / 100.0}]
+  set margin [expr {1 - $::env(SCAN_ENABLE_SLEW_MARGIN) / 100.0}]
   for {set round 0} {$round < 200} {incr round} {
     set violations [slew_violations $margin]
     if {![llength $violations]} return
@@ -321,7 +321,7 @@ proc ::scan_enable::repair_slew {} {
       set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]] / [llength $loads]) / 2}]
     }
     set pins [lmap iterm $loads { sta_pin $iterm }]
-    set inst [add_cell $::env(CHANGE_SCAN_BUFFER) scan_enable_buffer_$buffers $x $y [list pins $pins]]
+    set inst [add_cell $::env(SCAN_ENABLE_BUFFER) scan_enable_buffer_$buffers $x $y [list pins $pins]]
     incr buffers
     say [format "slew %.1f ps at %s against %.1f ps: %d loads behind %s at (%.1f, %.1f) um" $slew $pin_name \
       $limit [llength $loads] [$inst getName] {*}[lmap value [$inst getLocation] { microns $value }]]
@@ -342,9 +342,9 @@ proc ::scan_enable::repair_hold {} {
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  while {[set hold [worst min]] < $::env(CHANGE_SCAN_HOLD_MARGIN)} {
+  while {[set hold [worst min]] < $::env(SCAN_ENABLE_HOLD_MARGIN)} {
     if {$delays == 40} { error "scan_enable: hold slack [format %.1f $hold] ps after 40 delay cells" }
-    set inst [add_cell $::env(CHANGE_SCAN_DELAY) scan_enable_delay_$delays $port_x $port_y [list net [[port_net] getName]]]
+    set inst [add_cell $::env(SCAN_ENABLE_DELAY) scan_enable_delay_$delays $port_x $port_y [list net [[port_net] getName]]]
     incr delays
     say [format "hold %.1f ps: %s at (%.1f, %.1f) um" $hold [$inst getName] {*}[lmap value [$inst getLocation] { microns $value }]]
   }
@@ -363,12 +363,12 @@ namespace eval ::scan_enable {
   }
   set hold [worst min]
   set setup [worst max]
-  if {$hold < $::env(CHANGE_SCAN_HOLD_MARGIN)} { error "scan_enable: hold slack [format %.1f $hold] ps after the repair" }
-  if {$setup < $::env(CHANGE_SCAN_SETUP_MARGIN)} { error "scan_enable: setup slack [format %.1f $setup] ps after the repair" }
+  if {$hold < $::env(SCAN_ENABLE_HOLD_MARGIN)} { error "scan_enable: hold slack [format %.1f $hold] ps after the repair" }
+  if {$setup < $::env(SCAN_ENABLE_SETUP_MARGIN)} { error "scan_enable: setup slack [format %.1f $setup] ps after the repair" }
   say "$buffers buffers and $delays delay cells added[expr {[llength $added] ? ": [join $added {, }]" : ""}]"
   figures after
 }
 
 # the session's constraints again
-::scan_enable::constrain $::env(CHANGE_SDC)
+::scan_enable::constrain $::env(GSDF_SDC)
 close $::scan_enable::report
