@@ -108,6 +108,22 @@ measure-budget-doc:
 	MEASURE_TARGET=$@ MEASURE_OUT=$(MEASURE_RESULTS)/budget-doc.txt MEASURE_BUDGETS='$(MEASURE_BUDGETS)' \
 	  MEASURE_BUDGET_DOC='$(MEASURE_BUDGET_DOC)' $(MEASURE_STA_RUN) $(MEASURE_DIR)/budget_doc.tcl
 
+# the budget table check as every landing runs it, without a layout: the integration notes must
+# hold the table that the table file gives, and a copy of the notes with one figure changed must
+# fail it. Results go to MEASURE_WORK, not runs/
+MEASURE_BUDGET_DOC_CHECK ?= $(MEASURE_WORK)/budget_doc_check
+.PHONY: measure-budget-doc-check
+measure-budget-doc-check:
+	rm -rf $(MEASURE_BUDGET_DOC_CHECK)
+	mkdir -p $(MEASURE_BUDGET_DOC_CHECK)
+	$(MAKE) --no-print-directory measure-budget-doc MEASURE_RESULTS=$(MEASURE_BUDGET_DOC_CHECK)/doc
+	sed '0,/^     - 300 \/ 0$$/s//     - 250 \/ 0/' $(MEASURE_BUDGET_DOC) > $(MEASURE_BUDGET_DOC_CHECK)/other_figure.rst
+	! cmp -s $(MEASURE_BUDGET_DOC) $(MEASURE_BUDGET_DOC_CHECK)/other_figure.rst
+	! $(MAKE) --no-print-directory measure-budget-doc MEASURE_RESULTS=$(MEASURE_BUDGET_DOC_CHECK)/other_figure \
+	  MEASURE_BUDGET_DOC=$(MEASURE_BUDGET_DOC_CHECK)/other_figure.rst > $(MEASURE_BUDGET_DOC_CHECK)/other_figure.log 2>&1
+	grep -q '^FAIL .*other_figure.rst does not hold the budget table' $(MEASURE_BUDGET_DOC_CHECK)/other_figure/budget-doc.txt
+	echo "measure-budget-doc-check: the notes hold the table; a copy with one figure changed fails"
+
 # utilization of the partition and channels between its instances in the top
 measure-floorplan:
 	$(MAKE) --no-print-directory -k measure-utilization measure-channels
