@@ -193,7 +193,9 @@ All partition ports are on its north edge and on ``core_clk``.
    * - ``part_res_data``, ``part_res_tag``, ``part_res_miss``
      - out
      - 128, 16, 7
-     - partial sums, tag, miss count of the group
+     - partial sums, tag, miss count of the group; ``part_res_data`` has
+       the layout of the result: cost [31:0], gx [63:32], gy [95:64],
+       gz [127:96]
 
 Streams
 -------
@@ -203,13 +205,18 @@ Pose stream (west)
 
 A pose is accepted in every cycle in which ``pose_valid`` and ``pose_ready``
 are both 1. ``pose_ready`` comes from a register and never depends on the
-pose offered in the same cycle. The source sends poses waypoint-major and
-link-minor in link-table order: (w, 0), (w, 1) ... (w, LINK_COUNT - 1), then
-waypoint w + 1, wrapping from 63 to 0.
+pose offered in the same cycle, so a source may change or withdraw an
+offered pose before it is accepted (the stream is not AXI4-Stream). The
+source sends poses waypoint-major and link-minor in link-table order:
+(w, 0), (w, 1) ... (w, LINK_COUNT - 1), then waypoint w + 1, wrapping from 63
+to 0.
 
 The pose buffer holds four waypoint slots. The awaited waypoints are the
 waypoint that dispatch is working on and the three after it (modulo 64).
-Every accepted pose is either stored or dropped:
+A pose accepted in cycle A is judged in cycle A + 1 against the waypoints
+awaited in that cycle. Dispatch moves to the next waypoint, and frees the
+slot of the one it leaves, in the pose-read cycle (I - 1) of that waypoint's
+last group. Every accepted pose is either stored or dropped:
 
 * It is stored when its waypoint is awaited, its link is below LINK_COUNT,
   no pose for that waypoint and link has been stored since the slot was last
@@ -221,30 +228,40 @@ Every accepted pose is either stored or dropped:
 After reset, and after every CTRL write that changes ENABLE, the buffer is
 empty and not synchronised: poses are dropped and counted until a pose for
 waypoint 0 and link 0 arrives, which is stored and synchronises the buffer.
-Poses accepted in the write's cycle or before are discarded with the buffer,
-and dispatch restarts at waypoint 0, link 0. While ENABLE is 0 the buffer
-still synchronises and stores poses, but dispatch issues nothing. A CTRL
-write that leaves ENABLE unchanged does nothing.
+A group that issues in cycle X + 2 or earlier, X being the write's cycle,
+keeps its pose and completes; the other poses accepted in cycle X or before
+are discarded with the buffer. Whether DROP_COUNT counts such a discarded
+pose is not defined. Dispatch restarts at waypoint 0, link 0. While ENABLE
+is 0 the buffer still synchronises and stores poses, but dispatch issues
+nothing. A CTRL write that leaves ENABLE unchanged does nothing.
 
 ``pose_ready`` is 0 in a cycle when the next expected pose (the one after the
-last stored pose in stream order) belongs to a waypoint that is not awaited,
-so that a source that runs ahead waits rather than losing poses. It is also 0
-in reset and in the first cycle after it, and while the buffer's write queue
-is full. Because ``pose_ready`` for a cycle is decided before the pose accepted in
-the cycle before it has been classified, it is also 0 for one cycle after
-any accepted pose for the last table link of the waypoint three or four
-ahead of dispatch, even one that is then dropped.
-The queue is a capture register and one write register, which
-accept two poses in three cycles at the least, enough for one-word groups at
-full rate. A write into the pose buffer that meets a dispatch read of it waits
-one cycle; the read is performed first. The pose is usable by dispatch in the
-cycle that the dispatch schedule gives (A + 6) in every case.
+last stored pose in stream order, by the LINK_COUNT that stands) belongs to a
+waypoint 4 to 31 ahead of the one dispatch is working on (modulo 64), so that
+a source that runs ahead waits rather than losing poses. A next expected
+pose behind dispatch (1 to 32 waypoints behind) counts as awaited here, so
+that ``pose_ready`` does not stay 0 once the stream falls behind dispatch. It
+is also 0 from reset up to and in the first cycle after it (the first
+cycle whose ending edge samples ``rst_n`` high), and while the buffer's write
+queue is full. Because ``pose_ready`` for a cycle is decided before the pose
+accepted in the cycle before it has been classified, it is also 0, while the
+buffer is synchronised, for one cycle after any accepted pose for the last
+table link of the waypoint three or four ahead of dispatch, even one that is
+then dropped.
+The queue is a capture register and one write register. They accept two
+poses in three cycles when no dispatch read meets a write; fewer while groups
+issue, still enough for one-word groups at full rate. A write into the pose
+buffer that meets a dispatch read of it waits one cycle; the read is
+performed first. The pose is usable by dispatch in the cycle that the
+dispatch schedule gives (A + 6) in every case.
 
 Tile stream (north)
 ~~~~~~~~~~~~~~~~~~~
 
 A beat is accepted in every cycle in which ``tile_tvalid`` and
-``tile_tready`` are both 1. ``tile_tready`` comes from a register. A fill is
+``tile_tready`` are both 1. ``tile_tready`` comes from a register. A beat
+accepted in cycle t is written at the edge that ends cycle t + 1, unless it
+is held. A fill is
 512 beats into the slot named by ``tile_tdest`` of its first beat, in the
 order of the specification (section Memories), with ``tile_tlast`` on beat
 511 only. ``tile_tdest`` of later beats is ignored.
@@ -253,7 +270,9 @@ order of the specification (section Memories), with ``tile_tlast`` on beat
   and set when beat 511 with ``tile_tlast`` = 1 is written.
 * A fill whose ``tile_tlast`` comes before beat 511, or is 0 on beat 511,
   ends there: the slot stays invalid and ERROR.FILL is set. The next beat
-  starts a new fill.
+  starts a new fill. A clearing write of cycle X clears FILL set by a fill
+  that ended with a beat accepted in cycle X - 1 or before; a fill that ends
+  with a beat accepted from cycle X on sets it again.
 * A fill into a slot that is locked by an accepted refill command waits
   (``tile_tready`` 0 once the beat is held) until the slot's last broadcast
   read. A fill into the other slot runs at full rate during a broadcast.
@@ -281,7 +300,10 @@ AXI4-Lite on ``ctrl_clk``, 16-bit byte address, 32-bit data. Only aligned
 full-word accesses are defined: a write with ``axil_wstrb`` other than 4'hF
 returns SLVERR and changes nothing. An address outside the map returns
 SLVERR (reads return 0). One read and one write can be outstanding at a time;
-the address and data of a write may arrive in either order.
+the address and data of a write may arrive in either order. Bits outside a
+register's fields are ignored on writes and read as 0. A read returns the
+values that the registers hold in the core cycle that ends at the
+``ctrl_clk`` edge accepting its address.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +428,13 @@ Access rules
 * Writes to ID, STATUS and ORIGIN_ACTIVE return SLVERR. Reads of CMD and
   SPH_COMMIT return 0 with OKAY. An address that is not a multiple of 4 is
   outside the map.
-* The B response of a configuration write or a CMD write comes once the core
-  domain has decided, in cycle X + 3 at the earliest; other writes respond in
-  the next ``ctrl_clk`` cycle. A LINK_COUNT write above 16 returns SLVERR.
+* A configuration write with all four strobes and valid fields, and a CMD
+  write with REFILL = 1, respond in cycle X + 3. Every other write (other
+  strobes, a CMD write with REFILL = 0, a LINK write with LAST < FIRST, a
+  LINK_COUNT write whose field [4:0] is above 16) responds in the next
+  ``ctrl_clk`` cycle, does not reach the core domain and holds back no issue.
+  A LINK_COUNT write is judged by its field [4:0]: SLVERR when that field is
+  above 16.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -437,6 +463,9 @@ Where requests meet
      - accepted, dropped and counted; the stream continues
    * - Two writes to the same pose slot and link
      - the first is stored; the second is dropped and counted
-   * - CMD refill and a fill starting in the same cycle, same slot
-     - the fill's first beat counts as begun if it is written in that cycle
-       or before; the command is then refused, else the fill waits
+   * - CMD refill and a fill into the same slot
+     - the check of a CMD write of cycle C sees the beats accepted in cycle
+       C - 1 or before as written, and a first beat accepted in cycle C as
+       begun: a fill whose first beat is accepted in C or before and whose
+       last is not accepted by C - 1 refuses the command; a fill whose first
+       beat is accepted from C + 1 on waits

@@ -278,10 +278,12 @@ Window writes and lookups
    Each window beat carries its own bank address, and the partition writes
    it to its four banks whatever the order of the beats. Addresses that no
    beat writes keep their contents. A window beat at the pins in cycle t is
-   written to its banks at the clock edge that ends cycle t + 1. An operand at the pins in cycle t reads the
-   banks no earlier than the edge that ends cycle t + 7. The top never sends
-   window beats and operands to a partition in the same cycle; if it did, the
-   write would be performed and the lookup would read undefined data.
+   written to its banks at the clock edge that ends cycle t + 1. An operand at
+   the pins in cycle t reads the banks at the edge that ends cycle t + 7, so
+   it sees every window beat at the pins up to cycle t + 5 and none from
+   t + 7 on. A beat at the pins in cycle t + 6 takes that lookup's bank
+   address: the beat is written and the lookup reads undefined data, so the
+   top never sends one there.
 
 Top level
 ---------
@@ -343,7 +345,11 @@ Busy
 Refill
    A refill command accepted in cycle C while the evaluator is not busy reads
    beat 0 from the tile SRAMs in cycle B0 = C + 2 and beat n in cycle B0 + n.
-   If the evaluator is busy, B0 is two cycles after busy ends. Beat n is at
+   If the evaluator is busy, B0 is two cycles after busy ends. The
+   window-valid condition of an issue in cycle I is WIN_VALID in cycle I - 2.
+   WIN_VALID is 0 from cycle C + 2 of an accepted refill command and 1 again
+   from B0 + 507. A group can therefore still issue in cycle C + 2; the
+   evaluator is then busy, and B0 follows the end of busy. Beat n is at
    the partition pins in cycle B0 + n + 3 and written at the edge ending
    B0 + n + 4. The window becomes valid for dispatch in cycle B0 + 509, so the
    first group after a refill issues no earlier than B0 + 509. Its first
@@ -495,12 +501,17 @@ through their clock gates, which sit near the root of the ``ctrl_clk`` tree;
 their reset term is ``rst_n`` registered on ``ctrl_clk``, one control cycle
 later, and the 4-cycle minimum still resets them at two control edges. No
 staging word can be written in that cycle, because the AXI4-Lite ready
-outputs are 0 in reset and in the first cycle after it. From the first edge
-of their own clock that samples ``rst_n`` low to the first cycle after it
-rises, ``pose_ready``, ``tile_tready``, ``res_valid`` and every AXI4-Lite
-ready and valid output are 0; the AXI4-Lite outputs change on ``ctrl_clk``
-edges only. A reset leaves the window banks' contents as they are, so a
-window is loaded again after it. The write and read responses ``axil_bresp`` and ``axil_rresp`` are reset to
+outputs are 0 until the first ``ctrl_clk`` edge that samples ``rst_n`` high.
+The first cycle after reset is the first cycle whose ending edge samples
+``rst_n`` high. From the first edge of their own clock that samples
+``rst_n`` low, ``pose_ready``, ``tile_tready`` and ``res_valid`` are 0 up to
+and in the first cycle after reset, and every AXI4-Lite ready and valid
+output is 0 until the first ``ctrl_clk`` edge that samples ``rst_n`` high;
+the AXI4-Lite outputs change on ``ctrl_clk`` edges only. A reset leaves the
+window banks' contents as they are, so a window is loaded again after it. A
+reset keeps the contents of the sphere table and of the tile slots; the
+slots' valid bits, the staging words and every register take their reset
+values. The write and read responses ``axil_bresp`` and ``axil_rresp`` are reset to
 OKAY, and each ``scan_out`` is 0 while ``scan_mode`` is 0, so that no control
 output is unknown after reset.
 
