@@ -3,7 +3,8 @@ TOP_REPO := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_OPENROAD ?= $(TOP_FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
 TOP_YOSYS ?= $(TOP_FLOW_HOME)/../tools/install/yosys/bin/yosys
-TOP_THREADS ?= 8
+# threads of the top's sessions, fixed, since a run repeats exactly only at a fixed count
+TOP_THREADS ?= 12
 TOP_BUILD ?= $(TOP_REPO)/build/gsdf_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/gsdf_top/base
