@@ -1,15 +1,27 @@
 Change order
 ============
 
-``make top-change`` is the change order on the signed-off top: an
-engineering change order on the final layout of release 1.1. It is the
-stage ``top-change`` of ``make signoff``, after ``top-final``, in the flow
-variant ``change``, with its scripts in ``flow/change`` and its variables
-named ``CHANGE_``. Its start (``CHANGE_START``) is the 1.1 final database
-that ``top-final`` links, ``build/gsdf_top/final.odb``. The base stages keep
-building that layout, and the change order writes nothing that they write or
-hash: only its own folder ``build/gsdf_top/change``, the flow variant
-``change`` under ``build/gsdf_top`` and the generated except list
+This document describes the change order stage ``top-change`` and its
+self-test ``change-selftest`` as they stand at commit a6d6f3d. The stage
+runs at that commit, where the ``Makefile`` includes
+``flow/change/change.mk``; ``flow/change`` stays in the tree. It is not part
+of ``make signoff`` or CI. The top's layout is built from synthesis of the
+present RTL, and the scan enable step runs at the end of the top's global
+route, in ``flow/gsdf_top/post_grt.tcl`` (stage ``top-grt``; Rebuild and
+sign-off run, section Order), from ``flow/gsdf_top/scan_enable.tcl`` with
+its variables ``SCAN_ENABLE_*`` and a hold margin of 20 ps. The files,
+variables and stage dependencies below are those of commit a6d6f3d.
+
+At that commit, ``make top-change`` is the change order on the signed-off
+top: an engineering change order on the final layout of release 1.1. It is
+the stage ``top-change`` of that commit's ``make signoff``, after
+``top-final``, in the flow variant ``change``, with its scripts in
+``flow/change`` and its variables named ``CHANGE_``. Its start
+(``CHANGE_START``) is the 1.1 final database that ``top-final`` links,
+``build/gsdf_top/final.odb``. The base stages build that layout, and the
+change order writes nothing that they write or hash: only its own folder
+``build/gsdf_top/change``, the flow variant ``change`` under
+``build/gsdf_top`` and the generated except list
 ``signoff/gsdf_top_frozen.toml``.
 
 The RTL stays at release 1.1
@@ -24,10 +36,10 @@ increments of cycle X and before, and those of cycle X + 1 on are counted.
 The RTL of release 1.1 passes the run. The candidate change, in which the
 clearing write also wins over the increment of cycle X + 1, fails it with 16
 mismatches, each the increment of cycle X + 1. The RTL of 1.1 therefore
-already follows the specification, and the RTL does not change: the units in
-``rtl/top`` equal the 1.1 copies in ``rtl/base``. The change order carries
-no functional patch, and sign-off's ``files.synth`` stays the synthesis
-netlist of the 1.1 RTL, ``build/gsdf_top/synth.v``.
+already follows the specification, and the RTL does not change: at commit
+a6d6f3d the units in ``rtl/top`` equal the 1.1 copies in ``rtl/base``. The
+change order carries no functional patch, and sign-off's ``files.synth``
+stays the synthesis netlist of the 1.1 RTL, ``build/gsdf_top/synth.v``.
 
 What the change order does instead
 ----------------------------------
@@ -120,10 +132,11 @@ without that condition, as the flat check does, in
 Sign-off as a change
 --------------------
 
-Sign-off reads the patched top: in ``signoff/gsdf_top.toml``, ``files.odb``
-and ``files.gds`` name ``build/gsdf_top/change/final.odb`` and ``.gds``, and
-``files.synth`` stays the 1.1 synthesis netlist. Its ``[frozen]`` section
-compares the patched top with the 1.1 final database:
+At commit a6d6f3d, sign-off reads the patched top: in
+``signoff/gsdf_top.toml``, ``files.odb`` and ``files.gds`` name
+``build/gsdf_top/change/final.odb`` and ``.gds``, and ``files.synth`` stays
+the 1.1 synthesis netlist. Its ``[frozen]`` section compares the patched
+top with the 1.1 final database:
 
 .. code-block:: toml
 
@@ -146,9 +159,10 @@ an empty list.
 
 The session fails when a cell of the start other than a filler was removed,
 or moved without being resized, or when a cell that drives a clock net of
-the start (a clock buffer, inverter or gate) was moved or resized. The
-committed copy of the list was written before the stage had run on the 1.1
-final layout and lists no cell; each run of the stage writes it again.
+the start (a clock buffer, inverter or gate) was moved or resized. The copy
+of the list committed at a6d6f3d was written before the stage had run on
+the 1.1 final layout and lists no cell; each run of the stage writes it
+again.
 
 The same session writes the stage's figures against the start into
 ``build/gsdf_top/change/frozen.txt``: cells added (by master), removed,
@@ -161,14 +175,16 @@ enable step, and after the ECO round all but nets rerouted (102 against
 Checks after the sign-off
 -------------------------
 
-The checks that follow the top's sign-off read the patched top, and their
-entries in ``make signoff`` need ``top-change``: the top's scan flush
-(``SCAN_TOP_NETLIST``), the four-state check of the final netlist
-(``FOURSTATE_TOP_NETLIST``), the measures (``MEASURE_TOP_NETLIST``,
-``MEASURE_TOP_SPEF``, ``MEASURE_TOP_FINAL``; the budget view's variables are
-unchanged), the bus plan (``BUS_ODB``), the gate-level simulation and its
-figures, which follow sign-off's ``[files]``, and the hand-off views.
-``top-report`` and ``top-images`` still read the 1.1 final.
+At commit a6d6f3d, the checks that follow the top's sign-off read the
+patched top, and their entries in that commit's ``make signoff`` need
+``top-change``: the top's scan flush (``SCAN_TOP_NETLIST``), the four-state
+check of the final netlist (``FOURSTATE_TOP_NETLIST``), the measures
+(``MEASURE_TOP_NETLIST``, ``MEASURE_TOP_SPEF``, ``MEASURE_TOP_FINAL``; the
+budget view's variables are unchanged), the bus plan (``BUS_ODB``), the
+gate-level simulation and its figures, which follow sign-off's ``[files]``,
+and the hand-off views. ``top-report`` and ``top-images`` read the patched
+top too (``TOP_FINAL_VARIANT=change``,
+``TOP_FINAL_ODB=$(CHANGE_OUT)/final.odb``).
 
 Self-test
 ---------
@@ -244,7 +260,7 @@ with the estimate as ``CHANGE_SELFTEST_SPEF``, passed its seven cases, each
 failing with its line.
 
 The trials S1 and S2 ran with ``BUFx6f`` as the slew buffer, ``HB4xp67``
-as the delay cell and a hold margin of 5 ps. The stage now uses
+as the delay cell and a hold margin of 5 ps. The stage uses
 ``BUFx4_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R`` and 10 ps, the cells and margin
 with which the scan enable step was tried on its own (on the top after the
 clock tree: 5 delay cells, hold from -45.5 to +11.4 ps at FF; after global
@@ -285,4 +301,7 @@ Not tried: the whole stage on a routed top. No routed top of that run
 existed while the stage was written, so the scan session's route, the check
 on an extraction, an ECO round, the finish with the stage's hook and the GDS
 have not run on the top; the route on the partition (trial S1) took 1,177 s
-for a core one seventh of the top's.
+for a core one seventh of the top's. Run R4 (run record, section R4) ran the
+stage on the 1.1 final: its check of the start read hold -12.8 ps at FF on
+the ``scan_en`` path, and the scan session stopped after 3.5 min inside the
+scan enable step with ``EST-0104 inconsistent parasitics state``.

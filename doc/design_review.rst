@@ -198,12 +198,12 @@ report does not exist yet or has not passed.
        1.1 final is compared with R2's
      - base synthesis netlist equal to the one from ``rtl/top`` apart from
        its source paths; the base run's final against R2's figures
-     - partly closed. The bench run ``clear`` passes on the 1.1 RTL, so the
-       RTL does not change: ``rtl/`` and ``design.json`` hold the 1.1 RTL,
-       and ``rtl/base`` holds the same two units, read only by the base
-       synthesis. The comparison of the rebuilt final with R2's is open:
-       R3 has not reached it, and R2's databases no longer exist, so only
-       R2's recorded figures can be compared (places cannot)
+     - does not apply: there is no ``rtl/base`` and no patched netlist.
+       The top's synthesis reads ``rtl/top`` and ``rtl/common``, and
+       ``make signoff`` builds the top's layout from it, so an edit of the
+       RTL redoes every top stage. The bench run ``clear`` passes on the 1.1
+       RTL. R3 and R4 rebuilt the 1.1 final, with R2's ECO figures round by
+       round (run record, R4)
    * - CR-3
      - ``top-final`` finishes the ECO variant's ``5_route.odb`` into
        ``6_final.odb``; a change order written there redoes ``top-eco``
@@ -216,12 +216,12 @@ report does not exist yet or has not passed.
        top
      - ``make signoff-plan`` after the change order's commits: the base
        stages unchanged
-     - partly closed: the stage ``top-change`` (``flow/change``, variant
-       ``change``, ``CHANGE_`` variables, ``build/gsdf_top/change``) follows
-       ``top-final``; ``signoff-top`` and the checks after it need it. A
-       plan with this commit's changes kept every base stage's inputs.
-       The stage has run only in parts, on stand-ins (change order, section
-       "Trials on stand-ins")
+     - does not apply: ``make signoff`` has no change order stage. The
+       scan enable step runs at the end of ``top-grt``, before ``top-eco``
+       and ``top-final``; ``signoff-top`` and the checks after it read the
+       final top, ``build/gsdf_top/final.*``, and need ``top-final``. The
+       stage ``top-change`` (``flow/change``) runs at commit a6d6f3d (change
+       order); in R4 it stopped in its scan enable step (run record, R4)
    * - CR-4
      - freeing ``scan_en`` in shift collides with the partition budget
        table, whose shift rows give "scan_en is held at 1" as their reason;
@@ -232,13 +232,18 @@ report does not exist yet or has not passed.
        0 ps early) on ``scan_en``; the partitions' ``scan_en`` arrival is
        given as a measured figure beside the table
      - signoff timing of the top in ``shift``; flat timing in shift
-     - partly closed: ``scan_en`` is free in the top's shift constraints;
-       the budget table is unchanged and the flat check holds ``scan_en`` at
-       1 for its judgement only after timing it; the partitions' arrival is
-       given beside the table (integration notes), measured on R3's
-       global-route database; ``make measure-scan-enable-selftest`` fails
-       its four bad inputs (on R3's clock-tree database). Open: the timing
-       of the patched top
+     - partly closed: ``scan_en`` is free in the top's shift constraints,
+       and the scan enable step at the end of ``top-grt`` repairs its slew
+       and hold in shift; the budget table's figures are unchanged, its
+       shift reasons say that ``scan_en`` is held at 1 once it has been
+       timed, and the flat check holds ``scan_en`` at 1 for its judgement
+       only after timing it; the integration notes hold the table as
+       ``make measure-budget-doc`` gives it, which CI checks
+       (``make measure-budget-doc-check``); the partitions' arrival is given
+       beside the table (integration notes), measured on R3's global-route
+       database; ``make measure-scan-enable-selftest`` fails its four bad
+       inputs (on R3's clock-tree database). Open: the timing of a top built
+       with the scan enable step
    * - CR-5
      - a views self-test that compares unlike arrivals fails a correct
        view: written without a driving cell and with the 5% early derate, a
@@ -252,4 +257,5 @@ report does not exist yet or has not passed.
      - partly closed: ``make views-selftest`` fails a view whose minimum
        lies above its maximum (release 1.1's values) and one whose maximum
        is 1.5 ps off its session's latest arrival (tolerance 1.0 ps), on
-       stand-ins of R3's top. Open: the views of the patched top
+       stand-ins of R3's top. Open: the views of a top built with the scan
+       enable step

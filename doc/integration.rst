@@ -45,10 +45,10 @@ partition's layout, if a SPEF leaves a net with a load without parasitics,
 if a stand-alone constraints file does not read without the sign-off
 command's SDC helper, or if a timing view's clock-tree values are off the
 clock arrivals of its own session (section Timing views). It writes no
-record if a view is missing or empty. The top's inputs are the patched top
-of the change order, ``build/gsdf_top/change/final.odb``, ``.gds``, ``.v``
-and ``.spef``, which the stage ``top-change`` links after ``top-final``; the
-partition's are ``build/gsdf_part/final.*`` and its abstract in
+record if a view is missing or empty. The top's inputs are its final
+databases, ``build/gsdf_top/final.odb``, ``.gds``, ``.v`` and ``.spef``,
+which the stage ``top-final`` links to the final files of the flow variant
+``eco``; the partition's are ``build/gsdf_part/final.*`` and its abstract in
 ``build/gsdf_top/abstract/``. ``VIEWS_TOP_DIR`` and ``VIEWS_PART_DIR`` (by
 default ``build/gsdf_top`` and ``build/gsdf_part``) name the folders, so
 the views can be built from another run's final databases, and
@@ -71,9 +71,9 @@ partitions by their Liberty views, and the committed constraints alone.
    * - ``gsdf_top.gds``
      - layout of the top, with the layout of the four partitions merged;
        the SRAM cells are empty (section Keep-outs)
-     - the final stage of the change order; ``flow/views/gds_check.py`` checks that
-       the top places ``gsdf_part`` four times and that its cells, shapes and
-       placements equal the partition's own GDS
+     - the top's final stage (``top-final``); ``flow/views/gds_check.py``
+       checks that the top places ``gsdf_part`` four times and that its
+       cells, shapes and placements equal the partition's own GDS
    * - ``gsdf_top.lef``
      - abstract: outline, 1,335 signal pins, the supply pins ``VDD`` and
        ``VSS`` on M9, obstruction of the whole outline on M1 to M9
@@ -92,11 +92,11 @@ partitions by their Liberty views, and the committed constraints alone.
    * - ``gsdf_top.v``, ``gsdf_part.v``
      - final netlists; the top's instantiates ``gsdf_part`` four times and
        the six SRAM macros
-     - the partition's final stage and that of the change order
+     - the final stages of the partition and the top
    * - ``gsdf_top.spef``, ``gsdf_part.spef``
      - parasitics of the final routes; ASAP7 has one set of extraction rules,
        so one file serves every corner
-     - the partition's final stage and that of the change order
+     - the final stages of the partition and the top
    * - ``gsdf_top_func.sdc``, ``gsdf_top_shift.sdc``, ``gsdf_part_func.sdc``,
        ``gsdf_part_shift.sdc``
      - constraints of each level in the functional and the shift mode, as
@@ -663,17 +663,28 @@ arrivals, from the mean clock arrival at that partition's registers:
      - 514.5
 
 These figures come from flat timing of the top's global-route database of
-the base layout (``top-grt`` of the build at d23caac, before detailed route
-and the ECO stage), with the partition's final netlist and parasitics in
-each instance, at 4 threads (``make measure-flat-shift-ss``, ``-ff``). They
-are not figures of the signed-off top: ``make measures`` gives those on the
-final layout. The late arrival lies up to 1.8 ns beyond the shift rows'
-2,000 ps, which the budget table does not change (its figures feed the base
-layout's ECO stage); the partition's SE pins still keep at least 5,586.7 ps
-of setup slack and 604.9 ps (SS) and 348.1 ps (FF) of hold. On the same
-database the top's own SE pins had -6.6 ps (SS) and -25.3 ps (FF) of hold,
-which the change order's scan enable step repairs (change order, section "What the
-change order does instead").
+run R3 (``top-grt`` of the build at d23caac, before detailed route and the
+ECO stage), with the partition's final netlist and parasitics in each
+instance, at 4 threads (``make measure-flat-shift-ss``, ``-ff``). That
+global route had no scan enable step. They are not figures of the final
+top: ``make measures`` gives those on the final layout. The late arrival
+lies up to 1.8 ns beyond the shift rows' 2,000 ps, which the budget table
+does not change (its figures feed the top's ECO stage); the partition's SE
+pins still keep at least 5,586.7 ps of setup slack and 604.9 ps (SS) and
+348.1 ps (FF) of hold. On the same database the top's own SE pins had
+-6.6 ps (SS) and -25.3 ps (FF) of hold.
+
+The scan enable step at the end of the top's global route (stage
+``top-grt``, ``flow/gsdf_top/scan_enable.tcl``; Rebuild and sign-off run,
+section Order) times the ``scan_en`` tree in the shift mode with
+``scan_en`` free. It buffers the pins of the tree that are over their slew
+limit less 10% at the slow corner, then puts ``BUFx2_ASAP7_75t_R`` delay
+cells at the port until the ``scan_en`` paths hold with 20 ps at SS and FF,
+with 15 ps of setup margin. Its cells are legalized and their nets routed
+incrementally by the global router, and it writes its figures to
+``build/gsdf_top/reports/asap7/gsdf_top/base/scan_enable.txt``. Its
+variables are ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``. No top has
+been built with this step yet, so no figure of it exists.
 
 The scan pins in func. The top's constraints hold ``scan_en`` and
 ``scan_mode`` at 0 in func. Every partition flop is a scan flop whose SE

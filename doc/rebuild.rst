@@ -38,29 +38,36 @@ Order
      - stage
      - the partition's LEF, its Liberty views at three corners and its GDS
        for the top
-   * - ``top-synth`` to ``top-route``
-     - five stages
-     - ORFS synthesis, floorplan, placement, clock trees and routing of
-       ``gsdf_top``
+   * - ``top-synth`` to ``top-cts``
+     - four stages
+     - ORFS synthesis of the present RTL (``rtl/top``, ``rtl/common``),
+       floorplan, placement and clock trees of ``gsdf_top``
+   * - ``top-grt``
+     - stage
+     - ORFS global route of ``gsdf_top``, the clocks balanced and the repairs
+       on the route (``flow/gsdf_top/post_grt.tcl``), then the scan enable
+       step (``flow/gsdf_top/scan_enable.tcl``): in the shift mode with
+       ``scan_en`` free, buffers where a pin of the ``scan_en`` tree is over
+       its slew limit less 10% at the slow corner, then ``BUFx2_ASAP7_75t_R``
+       delay cells at the port until the ``scan_en`` paths hold with 20 ps
+       at both corners and keep 15 ps of setup; its cells are legalized and
+       their nets routed incrementally by the global router. Its figures are
+       in ``build/gsdf_top/reports/asap7/gsdf_top/base/scan_enable.txt``,
+       its variables ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``
+   * - ``top-route``
+     - stage
+     - ORFS detailed route of ``gsdf_top``
    * - ``top-eco``
      - stage
      - the timing ECO on the routed top (ECO stage)
    * - ``top-final``
      - stage
      - fill, final report and GDS of the ECO's database
-   * - ``top-change``
-     - stage
-     - the change order on the 1.1 final (change order document): the scan
-       enable step, the incremental route, ECO rounds where its check needs
-       them, the finish and the ``[frozen]`` except list, in
-       ``build/gsdf_top/change``
-   * - ``change-selftest``
-     - check
-     - the change order's sessions on bad inputs, each of which must fail
    * - ``top-report``, ``top-images``, ``signoff-top``, ``gatesim-figures``
      - checks
-     - the 1.1 final's timing excerpt and pictures; the patched top's whole
-       sign-off run and the latency figures of its netlist simulation
+     - the final top's timing excerpt and pictures, its whole sign-off run
+       and the latency figures of its netlist simulation, on
+       ``build/gsdf_top/final.odb``, ``.gds``, ``.v`` and ``.spef``
    * - ``part-scan-flush``, ``top-scan-flush``, ``scan-flush-broken``
      - checks
      - the scan flush of every chain, and a cut chain that must fail
@@ -77,7 +84,7 @@ Order
      - checks
      - flat timing in both modes at SS and FF, utilization, channels, SLVT
        share, clock arrival, ``scan_en`` in shift, the bus plan and the
-       hand-off views, on the patched top
+       hand-off views, on the final top
    * - ``stage-selftest``
      - check
      - the self-test of ``flow/stage.py`` (below)
@@ -86,7 +93,7 @@ A stage that fails stops every entry that needs it, and those entries are
 listed as not run; a check that cannot run counts as failed. The top's
 stages need ``part-final``; the checks need the final stage of the level
 they read (``signoff-part`` needs ``part-final``, ``signoff-top`` needs
-``top-change``). ``vectors``, ``fourstate-rtl`` and ``stage-selftest`` need
+``top-final``). ``vectors``, ``fourstate-rtl`` and ``stage-selftest`` need
 no stage.
 
 Each entry is one ``make`` of its target. Earlier stages are given to that
@@ -141,7 +148,7 @@ A stage's hash covers:
      - ``flow/gsdf_top/abstract.tcl``, ``constraints/gsdf_part_func.sdc``,
        the platform
    * - ``top-synth``
-     - ``rtl/top/*.v``, ``rtl/common/*.v``
+     - ``rtl/top/*.v``, ``rtl/common/*.v``, ``flow/gsdf_top/synth_keep.tcl``
    * - ``top-floorplan``
      - ``flow/gsdf_top/floorplan.tcl``, ``pdn.tcl``, ``stations.tcl``,
        ``scan_swap.tcl``
@@ -152,19 +159,20 @@ A stage's hash covers:
      - ``flow/gsdf_top/pre_cts.tcl``, ``post_cts.tcl`` (and
        ``insertion.tcl``, ``equalize.tcl``, ``flow/common/post_cts.tcl``,
        ``/opt/signoff/sdc.tcl``)
+   * - ``top-grt``
+     - ``flow/gsdf_top/global_route.tcl``, ``post_grt.tcl``,
+       ``balance.tcl``, ``scan_enable.tcl``,
+       ``constraints/gsdf_top_shift.sdc`` (and ``insertion.tcl``,
+       ``equalize.tcl``, ``/opt/signoff/sdc.tcl``)
    * - ``top-route``
-     - ``flow/gsdf_top/global_route.tcl``, ``post_grt.tcl`` (and
-       ``balance.tcl``, ``insertion.tcl``, ``equalize.tcl``,
-       ``/opt/signoff/sdc.tcl``)
+     - none
    * - ``top-eco``
-     - ``flow/eco/eco.mk``, ``eco.tcl``
+     - ``flow/eco/eco.mk``, ``eco.tcl``, ``constraints/gsdf_part_func.sdc``,
+       ``flow/measure/partition_budgets.tsv`` and the budget view's scripts
+       (``flow/measure/budget_view.tcl``, ``common.tcl``, ``budgets.tcl``,
+       ``flat_load.tcl``, ``annotation.tcl``)
    * - ``top-final``
      - ``flow/gsdf_top/pre_final_report.tcl`` (and ``mesh.tcl``)
-   * - ``top-change``
-     - ``constraints/gsdf_top_shift.sdc``, ``flow/change/change.mk``,
-       ``scan.tcl``, ``scan_enable.tcl``, ``check.tcl``, ``frozen.tcl``,
-       ``common.tcl``, ``pre_final_report.tcl``, ``flow/eco/eco.mk``,
-       ``eco.tcl``
 
 A stage's outputs are the files that ORFS's rules name for it, in the order
 in which they are made (for the floorplan ``2_1_floorplan.odb`` and
