@@ -358,7 +358,8 @@ values that the registers hold in the core cycle that ends at the
      - LINK_COUNT
      - RW
      - 0
-     - [4:0] number of links in the table, 0 to 16
+     - [4:0] number of links in the table, 0 to 16; written only while
+       ENABLE is 0
    * - 0x0024
      - MISS_COUNT
      - RW
@@ -395,6 +396,9 @@ Access rules
   has been performed. A granted write returns OKAY; a refused one returns
   SLVERR and changes nothing. So a write either lands while no group is in
   flight or has no effect.
+* A LINK_COUNT write while ENABLE is 1 returns SLVERR and changes nothing.
+  The count changes only with the stream stopped; setting ENABLE then
+  restarts the buffer, dispatch and the stream at waypoint 0, link 0.
 * A LINK[l] write with LAST < FIRST returns SLVERR and changes nothing.
 * CTRL, ORIGIN, SPH_DATA, ERROR, MISS_COUNT and DROP_COUNT can be written at
   any time.
@@ -416,9 +420,10 @@ Access rules
   X + 1 on are counted.
 * A configuration write of cycle X is granted in cycle X + 1 only when no
   group is in flight, which is from the cycle before a group's issue (its
-  pose read) to 25 cycles after its last sphere-table read. A granted write
-  is performed at the edge ending X + 1 (a sphere-table commit by an SRAM
-  write in cycle X + 2), and no group issues in cycle X + 3.
+  pose read) to 25 cycles after its last sphere-table read, and a LINK_COUNT
+  write only while ENABLE is 0. A granted write is performed at the edge ending X + 1
+  (a sphere-table commit by an SRAM write in cycle X + 2), and no group
+  issues in cycle X + 3.
 * A CMD write of cycle C is checked in cycle C + 1. Whether accepted or
   refused, no group issues in cycle C + 3. An accepted command clears
   WIN_VALID from cycle C + 2, and REFILL_PENDING and the slot's lock last

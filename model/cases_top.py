@@ -381,10 +381,12 @@ class Run:
         device = self.device
         if strb != 0xF or address not in MAPPED or address in (ID, STATUS, ORIGIN_ACTIVE):
             return SLVERR
-        if LINK <= address < LINK + 64 and (data >> 8) & 0x3F < data & 0x3F:
-            return SLVERR
-        if address == LINK_COUNT and data & 0x1F > 16:
-            return SLVERR
+        # configuration writes are decided by the model's rule; the script writes them while the
+        # evaluator is not busy, and gives the response itself where it means a write to meet a group
+        if address in CONFIG:
+            kind = (gsdf.CONFIG_MARGIN if address == MARGIN else gsdf.CONFIG_LINK_COUNT if address == LINK_COUNT
+                    else gsdf.CONFIG_COMMIT if address == SPH_COMMIT else gsdf.CONFIG_LINK)
+            return OKAY if gsdf.config_granted(kind, data, device.enable, busy=False) else SLVERR
         if address == CMD and data & 1 and device.slots[(data >> 1) & 1] is None:
             return SLVERR
         return OKAY
@@ -577,9 +579,10 @@ class Run:
     def wait_poses(self):
         self.op(OP_WAIT_POSES)
 
-    def wait_results(self, count=None):
+    # limit, when not 0: cycles after which the bench reports the missing results and goes on
+    def wait_results(self, count=None, limit=0):
         count = len(self.groups) if count is None else count
-        self.op(OP_WAIT_RESULTS, a=count)
+        self.op(OP_WAIT_RESULTS, a=count, b=limit)
         self.waited = max(self.waited, count)
         # with every group's result back, dispatch has reached the model's next group
         if count == len(self.groups):
@@ -1332,9 +1335,12 @@ def run_miss():
              (0, 0, round(-3 * 256), 9, 0)]
     load_table(run, [pack_word(edge[k:k + 4]) for k in range(0, 12, 4)], 61)
     run.write(LINK + 4 * 8, 61 | 63 << 8)
+    # LINK_COUNT is written only while ENABLE is 0; setting ENABLE again restarts the stream at waypoint 0
+    run.write(CTRL, 0)
     run.write(LINK_COUNT, 9)
+    run.write(CTRL, 1)
     entries = []
-    for waypoint in range(16, 24):
+    for waypoint in range(0, 8):
         entries += waypoint_entries(run, waypoint, origin, 31, link_count=8, low=(2, 2, 2), high=(30, 14, 14))
         entries.append((waypoint, 8, 31, IDENTITY + [origin[k] * 256 for k in range(3)]))
     run.stream(entries)
@@ -1391,12 +1397,15 @@ def run_stalls():
     run.wait_fill()
     run.settle()
     load_table(run, words, 16)
+    # LINK_COUNT is written only while ENABLE is 0; setting ENABLE again restarts the stream at waypoint 0
+    run.write(CTRL, 0)
     run.load_links(links)
+    run.write(CTRL, 1)
     run.set_origin((10, 20, 30))
     run.refill(1)
     run.wait_window()
     run.read(ORIGIN_ACTIVE)
-    run.stream(sweep_entries(run, 16, (10, 20, 30), 52, start=36), gap=5, stalls=True, probe=True)
+    run.stream(sweep_entries(run, 16, (10, 20, 30), 52), gap=5, stalls=True, probe=True)
     run.settle()
     run.read(MISS_COUNT)
     run.read(DROP_COUNT)
@@ -1415,6 +1424,14 @@ def run_thru():
     run.wait_cycles(400)
     run.end()
     return run
+
+
+# a LINK_COUNT write while ENABLE is 1 returns SLVERR and changes nothing (interface specification,
+# section Access rules), also when it meets a stream with no group in flight; the source goes on by
+# the table that stands. The csr run's last three steps check this. A limit in cycles on each wait for
+# results makes a stopped stream a failure of its step, and a reset or a clear of ENABLE starts the
+# next step
+HANG_LIMIT = 3000
 
 
 def run_csr():
@@ -1513,6 +1530,71 @@ def run_csr():
     run.read(LINK + 8)
     run.axi_mode(AXI_PLAIN)
     run.read(ID)
+
+    # LINK_COUNT writes under a running pose stream, from the reset state
+    origin = (20, -10, 40)
+    run.reset(8)
+
+    # six links of one word each; three poses of waypoint 0 are evaluated, then the count is lowered
+    # below the link that dispatch waits on
+    run.note("count lowered")
+    links, _ = setup(run, FIELD_A, 0, [4, 3, 4, 2, 4, 1], origin, 0x0100)
+    assert len(links) == 6 and all(first == last for first, last in links)
+    run.write(CTRL, 1)
+    first_waypoint = waypoint_entries(run, 0, origin, 1)
+    run.stream(first_waypoint[:3])
+    run.wait_poses()
+    run.wait_results(limit=HANG_LIMIT)
+    run.read(STATUS, expect=WIN_VALID | SYNCED, mask=BUSY | WIN_VALID | SYNCED)
+    assert run.response(LINK_COUNT, 3, 0xF) == SLVERR
+    run.write(LINK_COUNT, 3)
+    run.read(LINK_COUNT, expect=6)
+    run.read(STATUS, expect=WIN_VALID | SYNCED, mask=BUSY | WIN_VALID | SYNCED)
+    run.stream(first_waypoint[3:] + sweep_entries(run, 3, origin, 1, start=1))
+    run.wait_results(limit=HANG_LIMIT)
+    run.read(DROP_COUNT, expect=0)
+    run.read(MISS_COUNT)
+
+    # eight credits; waypoints 0 to 3 are stored and waypoint 0 is evaluated, then the receiver keeps
+    # its credits, so that dispatch waits on waypoint 1 with no group in flight, and the count is
+    # raised to take in LINK[8] and LINK[9], which were written with the table
+    run.note("count raised")
+    run.credits(8)
+    run.reset(8)
+    links, _ = setup(run, FIELD_B, 1, [10, 6, 16, 3, 8, 12, 5, 7, 9, 14], origin, 0x0080)
+    assert len(links) == 10
+    run.write(LINK_COUNT, 8)
+    run.write(CTRL, 1)
+    run.credits(8, stall=True)
+    run.stream(sweep_entries(run, 4, origin, 2))
+    run.wait_poses()
+    assert len(run.groups) - run.epoch_first == 32
+    run.wait_results(run.epoch_first + 8, limit=HANG_LIMIT)
+    run.read(STATUS, expect=WIN_VALID | SYNCED, mask=BUSY | WIN_VALID | SYNCED)
+    assert run.response(LINK_COUNT, 10, 0xF) == SLVERR
+    run.write(LINK_COUNT, 10)
+    run.read(LINK_COUNT, expect=8)
+    run.credits(8)
+    run.stream(sweep_entries(run, 4, origin, 2, start=4))
+    run.wait_results(limit=HANG_LIMIT)
+    run.read(DROP_COUNT, expect=0)
+    run.read(MISS_COUNT)
+
+    # the same write with ENABLE 0 is granted and takes effect: setting ENABLE again restarts the
+    # stream at waypoint 0, which the source sends by the ten-link table
+    run.note("raised with ENABLE 0")
+    run.write(CTRL, 0)
+    run.cut(len(run.groups))
+    run.write(DROP_COUNT, 0)
+    run.write(MISS_COUNT, 0)
+    assert run.response(LINK_COUNT, 10, 0xF) == OKAY
+    run.write(LINK_COUNT, 10)
+    run.read(LINK_COUNT, expect=10)
+    run.write(CTRL, 1)
+    run.stream(sweep_entries(run, 3, origin, 3))
+    run.wait_results(limit=HANG_LIMIT)
+    run.read(DROP_COUNT, expect=0)
+    run.read(MISS_COUNT)
     run.end()
     return run
 

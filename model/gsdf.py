@@ -370,6 +370,25 @@ def dispatch_schedule(links, pose_cycles, credit_cycles, enable_cycle, window_va
     return groups
 
 
+# configuration writes (interface specification, section Access rules)
+
+CONFIG_MARGIN, CONFIG_LINK_COUNT, CONFIG_LINK, CONFIG_COMMIT = range(4)
+
+
+def config_granted(kind, data, enable, busy):
+    # a granted write returns OKAY and is performed; a refused one returns SLVERR and changes
+    # nothing. Every kind is refused while the evaluator is busy; a LINK[l] write with LAST < FIRST,
+    # a LINK_COUNT write above 16 and a LINK_COUNT write while ENABLE is 1 are refused at any time,
+    # since the stream and the stored poses follow the count that stood when ENABLE was set
+    if busy:
+        return False
+    if kind == CONFIG_LINK:
+        return (data >> 8) & 0x3F >= data & 0x3F
+    if kind == CONFIG_LINK_COUNT:
+        return data & 0x1F <= 16 and not enable
+    return True
+
+
 # self-checks
 
 def corners_from_banks(banks, base):
@@ -517,6 +536,16 @@ def check_known_answers(failures):
     expect("schedule result", [g["result"] for g in schedule], [47, 49, 53, 75])
     expect("schedule waypoint", [(g["waypoint"], g["link"]) for g in schedule], [(0, 0), (0, 1), (1, 0), (1, 1)])
     expect("schedule credit", [g["issue"] for g in dispatch_schedule(links, [0, 0], [100], 0)], [103])
+
+    expect("grant margin enabled", config_granted(CONFIG_MARGIN, 0x7FFF, True, False), True)
+    expect("grant margin busy", config_granted(CONFIG_MARGIN, 0x7FFF, False, True), False)
+    expect("grant link count disabled", config_granted(CONFIG_LINK_COUNT, 16, False, False), True)
+    expect("grant link count enabled", config_granted(CONFIG_LINK_COUNT, 3, True, False), False)
+    expect("grant link count 17", config_granted(CONFIG_LINK_COUNT, 17, False, False), False)
+    expect("grant link count busy", config_granted(CONFIG_LINK_COUNT, 3, False, True), False)
+    expect("grant link enabled", config_granted(CONFIG_LINK, 5 | 5 << 8, True, False), True)
+    expect("grant link last below first", config_granted(CONFIG_LINK, 6 | 5 << 8, False, False), False)
+    expect("grant commit enabled", config_granted(CONFIG_COMMIT, 63, True, False), True)
 
 
 def check_random(failures, count, rng):

@@ -384,6 +384,8 @@ module gsdf_top_tb;
     reg         write_both = 1'b0;
     integer     write_config_slot = -1;
     integer     writes_checked = 0;
+    integer     config_granted = 0;
+    integer     config_refused = 0;
     integer     waited_handshakes = 0;
 
     reg         read_active = 1'b0;
@@ -865,6 +867,10 @@ module gsdf_top_tb;
                     fail("read data without an accepted read address");
                 if (write_active && write_both && axil_bvalid && axil_bready) begin
                     writes_checked = writes_checked + 1;
+                    if (is_config(write_addr) && write_flags[1:0] == 2'd0)
+                        config_granted = config_granted + 1;
+                    if (is_config(write_addr) && write_flags[1:0] == 2'd2)
+                        config_refused = config_refused + 1;
                     if (axi_wait_valid)
                         waited_handshakes = waited_handshakes + 1;
                     if (write_flags[1:0] != 2'd3 && axil_bresp !== write_flags[1:0])
@@ -1193,6 +1199,9 @@ module gsdf_top_tb;
             $display("CHECKED credits: %0d returned, no result without a credit", credits_total);
             $display("CHECKED axi4-lite: %0d write responses, %0d reads (data and response), %0d status polls",
                      writes_checked, reads_checked, polls);
+            if (config_refused > 0)
+                $display("CHECKED configuration writes: %0d expected SLVERR and %0d expected OKAY, as the model decides them",
+                         config_refused, config_granted);
             if (waited_handshakes > 0)
                 $display("CHECKED axi4-lite: %0d responses taken by a master that raises bready and rready only after bvalid and rvalid",
                          waited_handshakes);
@@ -1504,8 +1513,18 @@ module gsdf_top_tb;
                         step();
                 end
                 OP_WAIT_RESULTS: begin
-                    while (expect_next < op_a)
+                    // b, when not 0, is a limit in cycles: results still missing then are a failure,
+                    // and the script goes on
+                    k = cycle + op_b;
+                    while (expect_next < op_a && (op_b == 0 || cycle < k))
                         step();
+                    if (expect_next < op_a) begin
+                        k = pose_acc[group_mem[expect_next][295:280]];
+                        fail($sformatf("results stop at group %0d of %0d, %0d cycles after the wait began: group %0d %s is missing, its pose (entry %0d) %s; the last result was in cycle %0d",
+                                       expect_next, op_a, op_b, expect_next, tag_text(group_mem[expect_next][271:256]),
+                                       group_mem[expect_next][295:280],
+                                       (k < 0) ? "not accepted" : $sformatf("accepted in cycle %0d", k), last_result_cycle));
+                    end
                 end
                 OP_WAIT_CYCLES: begin
                     k = cycle + op_a;

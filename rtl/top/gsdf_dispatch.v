@@ -41,9 +41,11 @@ module gsdf_dispatch (
     reg  enable_seen;
     wire restart = enable ^ enable_seen;
 
-    // configuration write, granted only while no group is in flight
+    // configuration write, granted only while no group is in flight; a LINK_COUNT
+    // write only while ENABLE is 0, since the stream and the stored poses follow the
+    // count that stood when ENABLE was set
     wire config_new = config_request & ~config_done;
-    wire grant = config_new & ~inflight;
+    wire grant = config_new & ~inflight & ~(enable & (config_kind == KIND_LINK_COUNT));
 
     // current group
     wire [11:0] link_entry = link_table[12*position_link +: 12];
