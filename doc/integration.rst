@@ -683,8 +683,13 @@ cells at the port until the ``scan_en`` paths hold with 20 ps at SS and FF,
 with 15 ps of setup margin. Its cells are legalized and their nets routed
 incrementally by the global router, and it writes its figures to
 ``build/gsdf_top/reports/asap7/gsdf_top/base/scan_enable.txt``. Its
-variables are ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``. No top has
-been built with this step yet, so no figure of it exists.
+variables are ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``. In run R5
+(``top-grt`` at 4008b9b) it found the tree of 250 buffers and inverters and
+5,869 loads with no pin over its slew limit and hold at -52.7 ps (FF) on
+``u_tile_fill/read_load[1]``'s SE pin, and added 7 delay cells, after which
+the route's estimate reads +29.8 ps at FF and +150.1 ps at SS. The final
+top's sign-off and ``make measures`` time these pins on its extraction; R5
+had not reached them when this was written.
 
 The scan pins in func. The top's constraints hold ``scan_en`` and
 ``scan_mode`` at 0 in func. Every partition flop is a scan flop whose SE

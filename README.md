@@ -20,18 +20,15 @@ the project's own passes, the flat check of the partition budgets included
 (`make signoff`: PASS, 35 of 35 entries). Release 1.0 (commit a539c65, tag
 `v1.0`, run R1) missed that one check.
 
-Release 1.2 is in progress and not signed off. It keeps the RTL of 1.1:
-the bench run `clear` shows that the counters' clearing rule already holds
-(`runs/counter_clear_bench.txt`). It changes the signed-off top by a change
-order (`make top-change`, change order document), which repairs the
-`scan_en` tree for the shift mode, where `scan_en` is now timed at the top,
-and it brings the hand-off views' fixes: the clock trees' sinks are the
-registers, shift-mode views, stand-alone constraints read back in OpenSTA,
-and a record with paths relative to the project. The top's sign-off
-configuration names the patched top (`build/gsdf_top/change/`), which no run
-has built yet, so `make signoff` does not sign the top off until the change
-order has run on the 1.1 final (section State, Open). The table below gives
-release 1.1's figures.
+The present RTL differs from release 1.1 in one change (commit 4008b9b): a
+LINK_COUNT write while ENABLE is 1 is refused with SLVERR, since a count
+changed under a running pose stream could leave dispatch waiting for a pose
+that never comes (bench run `csr`, steps 8 and 9, `runs/linkcount_bench.txt`).
+The top's layout is now built by `make signoff` from synthesis of the present
+RTL, with a scan enable step at the end of its global route, since `scan_en`
+is timed at the top in the shift mode. That layout is not signed off yet: its
+first run (R5) had not reached the top's sign-off when these figures were
+written (section State, Open). The table below gives release 1.1's figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -55,15 +52,17 @@ release 1.1's figures.
 | Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R2 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R2 sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R2 sign-off runs |
-| CI time | about 20 minutes | 598 s, 14 of 14 steps | `make ci` on a clean clone of 2d65ccc, `CI_CORES=6`, beside the release sign-off run of the top |
+| CI time | about 20 minutes | 1,024 s, 16 of 16 steps | `make ci` on a clean clone of 4008b9b, `CI_CORES=3`, beside run R5's top stages |
 
 R2 (`runs/runs.rst`, section "R2") ran on the clone and build folder of
 R1, brought to 5491557: the stages up to the top's detailed route had
 unchanged inputs and were skipped by their stamps (the times below say
 where each was built), and the top's ECO stage (four rounds, now timing
 the partitions by their budget view) and every entry after it ran in it.
-The table, `runs/signoff.csv`, the excerpts and the layout picture come
-from R2, at 5491557. The partition's layout figures are those of run P6
+The table, `runs/signoff.csv`, the top's excerpt and the layout picture
+come from R2, at 5491557; the partition's excerpt comes from
+`signoff run signoff/gsdf_part.toml --release` on run R5's partition (at
+4008b9b), whose figures are P6's. The partition's layout figures are those of run P6
 (the partition stages of `make signoff` on a clean clone of 3fc259b), whose
 databases R2 signed off again.
 
@@ -81,7 +80,10 @@ the partitions' 300 ps; the global-route report of trial T7, `rst_n` into
 the staging clock gates at -92.7 ps). The RTL was then frozen at 1de473f,
 under the same rule. One change has been made since, at b41acae: the AXI4-Lite
 responses `axil_bresp` and `axil_rresp` are reset to OKAY (reason: the
-four-state check of the top's RTL found them unknown after reset).
+four-state check of the top's RTL found them unknown after reset). Another
+at 4008b9b: a LINK_COUNT write while ENABLE is 1 is refused (reason: the
+bench run `csr`, steps 8 "count lowered" and 9 "count raised", in which the
+evaluator hung after a granted LINK_COUNT write).
 
 The outlines are fixed as goals:
 
@@ -93,7 +95,7 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
-- Both levels signed off by one `make signoff` (R2): SIGNOFF PASS for
+- Release 1.1, both levels signed off by one `make signoff` (R2): SIGNOFF PASS for
   `gsdf_part` (28 checks pass) and `gsdf_top` (29 checks pass) in `func`
   and `shift` at SS, TT and FF, and with `--release` at each level. The
   top's ECO stage took setup at SS from -40.4 ps on the routed top, as the
@@ -126,47 +128,44 @@ Closed:
   on a candidate change (16 mismatches), so the RTL stays at 1.1; bounded
   proofs of the counters (`make counter-proof`) run in CI, with seven bad
   copies that fail.
+- A LINK_COUNT write under a running pose stream no longer hangs the
+  evaluator: it is refused while ENABLE is 1 (interface, section Access
+  rules). Bench run `csr`, steps 8 to 10, fails on the RTL before the change
+  (10 mismatches) and passes after it (`runs/linkcount_bench.txt`).
+- The partition budget table (`flow/measure/partition_budgets.tsv`) gives
+  reasons that are true of the constraints, and the integration notes hold
+  the table that `make measure-budget-doc` writes from it; CI runs that
+  check with a copy of the notes that must fail.
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
-Open (each miss would be a row of `signoff/pending`; the list has none):
-- Release 1.2. The change order (`make top-change`) has run only in parts,
-  on stand-ins (change order document, section "Trials on stand-ins"; on
-  R3's routed top before its ECO stage the scan enable step added 4 delay
-  cells at the port, its 5 nets routed clean in 75.4 min, and the stage
-  then stopped on that start's own misses, which the base ECO stage
-  repairs): no
-  run has patched the 1.1 final, so the sign-off of the patched top, its
-  `[frozen]` check against the 1.1 layout, the netlist simulation, the
-  four-state check, the scan flush and the flat check on it have not run.
-- `scan_en` in shift. With `scan_en` free in the top's shift constraints,
-  the top's own SE pins miss hold on the 1.1 layout's databases before the
-  ECO stage (-41.3 ps at FF after the clock tree, -25.3 ps after global
-  route, flat check of run R3's databases); sign-off's shift mode now times
-  these pins, so the 1.1 final would fail it without the change order.
-- The hand-off views of 1.2 have run only on stand-ins of the top (R3's
-  databases after the clock tree and after global route): there the clock
-  trees' minimum lies below their maximum at every corner and mode.
-  `runs/views.txt` still lists R2's views of 1.1.
-- Run R4 (`runs/runs.rst`), `make signoff` of 99ec223 resuming from R3's
-  stamps: `top-eco` (226.6 min; rounds end at -40.8, -15.8, -1.6 and
-  +14.8 ps, R2's figures) and `top-final` are now built and stamped, so the
-  1.1 final exists again. `top-change` failed after 3.5 min: the start
-  reads hold -12.8 ps at FF on the `scan_en` path in shift, and the scan
-  session stopped in the scan enable step with EST-0104 (inconsistent
-  parasitics state), so the change order, the top's sign-off and every
-  check after it did not run (FAIL, 11 of 40 entries).
-- Run R3 (`runs/runs.rst`), the stages of `make signoff` up to `top-final`
-  from an empty build folder, in a clean clone of d23caac on 8 threads, is
-  the first from an empty build folder. It did not end: its partition stages and the partition's sign-off repeat P6's figures to
-  the last digit, and `top-grt` ends at R2's recorded figures (setup
-  +0.04 ps, hold -4.64 ps, 539 hold buffers in its last repair), and the
-  ECO stage starts from R2's figures (setup -40.4 ps on the budget view, 66
-  slew pins) and ends its first round at R2's -40.8 ps; the run was
-  stopped in the ECO stage's second round, so `top-eco` and `top-final`
-  have no stamp yet. R2's databases no longer exist, so the
-  rebuilt 1.1 final can be compared with R2's recorded figures only, not
-  cell by cell.
+Open (each miss would be a row of `signoff/pending`; the list has none,
+since no sign-off run has yet judged a top of the present RTL):
+- The layout of the present RTL. Run R5 (`runs/runs.rst`), `make signoff`
+  of 4008b9b from an empty build folder (partition on 8 threads, top on 12):
+  the partition's stages repeat P6's figures to the last digit and its
+  sign-off, with `--release` too, says SIGNOFF PASS
+  (`runs/signoff_gsdf_part.txt`). The top's stages through `top-route` are
+  built: the scan enable step at the end of `top-grt` added 7 delay cells
+  at the `scan_en` port (hold on the route's estimate from -52.7 to
+  +29.8 ps at FF), and the routed top has 0 routing violations. On the
+  partitions' budget view the routed top reads setup -62.4 ps at SS (TNS
+  -5,924.1 ps) and 50 slew pins, further from closure than the 1.1 layout's
+  -40.4 ps, and the ECO stage (`top-eco`) was running when this was written;
+  `top-final`, the top's sign-off and the checks after it have not run.
+  Until the top's sign-off, the netlist simulation, the four-state check,
+  the scan flush and the flat check pass on that layout, the present RTL is
+  not signed off, and the run table, the integration notes' figures and the
+  hand-off views listing (`runs/views.txt`) are still those of release 1.1
+  (R2).
+- The hand-off views' fixes made after 1.1 (the clock trees' sinks are the
+  registers, shift-mode views, stand-alone constraints read back in
+  OpenSTA, a record with paths relative to the project) have run only on
+  stand-ins of the top (R3's databases after the clock tree and after
+  global route).
+- The change order stage (`flow/change`, change order document) is not
+  part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
+  stopped in its scan enable step with EST-0104.
 - The sign-off of the top times the partitions by their abstract. The
   budget view, which is stricter on 688 ports, is read only by the ECO
   stage and, through the flat check, by `make measures`.
@@ -206,17 +205,19 @@ The test command of every landing is
 
 It runs the model's self-check, checks that the committed vectors are what
 the generators write, runs `signoff` on both levels for the lock, design,
-bench, coverage and mutants, runs the four-state check of both levels' RTL
-and the bus plan document generator's failing cases,
-takes the partition through global placement with the placement checks in
+bench, coverage and mutants, runs the four-state check of both levels' RTL,
+the counters' bounded proofs, the bus plan document generator's failing
+cases and the budget table check of the integration notes, takes the
+partition through global placement with the placement checks in
 both modes (and their four failing cases), runs the scan flush on that
 netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
 side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of 2d65ccc, with `CI_CORES=6` beside the release sign-off run
-of the top, it passed 14 of 14 steps in 598 s. It writes the partition abstract into `build/`, so run it in
-a clean clone, not in a tree whose `build/` holds a final partition.
+clean clone of 4008b9b, with `CI_CORES=3` beside run R5's top stages on 12
+threads, it passed 16 of 16 steps in 1,024 s. It writes the partition
+abstract into `build/`, so run it in a clean clone, not in a tree whose
+`build/` holds a final partition.
 
 `make signoff` rebuilds every result from the committed files, both levels
 from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
@@ -247,17 +248,17 @@ Other targets:
 | `make part-check`, `part-check-selftest` | placement and scan checks of a placed partition (`CHECK_STAGE=global` for a globally placed one), and their failing cases |
 | `make part-pictures`, `part-report` | partition pictures and the final timing excerpt in `runs/` |
 | `make top-abstract` | partition abstract (LEF, Liberty per corner, each in its own session) for the top |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | top flow stages, in `build/gsdf_top`; `top-eco` is the timing ECO on the routed top, finished by `top-final` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | top flow stages, in `build/gsdf_top`; `top-grt` ends with the scan enable step (shift mode, `scan_en` free); `top-eco` is the timing ECO on the routed top, finished by `top-final` |
 | `make top-congestion` | trial global route of the placed top and its congestion map |
 | `make signoff-part`, `signoff-top` | whole `signoff` runs, recorded in `runs/signoff.csv`, with excerpts in `runs/` |
 | `make scan-flush`, `scan-flush-broken` | scan flush of the final netlists at 100 MHz in shift mode; the broken chain that must fail |
 | `make fourstate-rtl`, `fourstate-netlist`, `fourstate-selftest` | four-state simulation (Icarus) of both levels after reset: no valid, ready, response or `scan_out` unknown; and its failing bad inputs |
 | `make measures`, `measure-selftest` | the project's own measures in `runs/measures/` (flat timing and partition budgets in both modes, clock arrival, insertion delay, utilization, channels, SLVT), and their failing bad inputs |
+| `make measure-budget-doc`, `measure-budget-doc-check` | whether the integration notes hold the partition budget table that `flow/measure/partition_budgets.tsv` gives; with a copy of the notes that must fail (CI) |
 | `make measure-budget-view` | the partition's slow view with its judged ports held to their budgets, which the top's ECO stage times the partitions by |
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
 | `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
-| `make top-change`, `change-selftest` | the change order on the 1.1 final (`doc/change_order.rst`): the scan enable step, the incremental route, ECO rounds where needed, the finish and the `[frozen]` except list; and its failing bad inputs |
 | `make counter-proof`, `counter-proof-selftest` | bounded proofs of the miss and drop counters (smtbmc with z3), and the seven bad copies that must fail |
 | `make measure-scan-enable-selftest` | the flat check's `scan_en` part in shift, and its four failing bad inputs |
 | `make views`, `views-selftest` | the hand-off views in `build/views/` and their listing in `runs/views.txt`, and their failing bad inputs |
@@ -297,6 +298,11 @@ Other targets:
   results and checks only that no group issues after the write's cycle plus
   2. Groups around a mid-sweep refill are checked against their contents and
   a lower bound of their schedule, not cycle-exactly.
+- In the top bench, a wait for results fails after a cycle limit only
+  where the script gives one: steps 8 and 9 of run `csr` (3,000 cycles).
+  Other waits, step 10 of `csr` among them, are bounded only by the bench's
+  watchdog on the whole run (the script's cycle count), which names the
+  script line it stopped at.
 - Scan inputs are held at 0 in both benches, and W_ROT is tested only at its
   value of 10 at the pins (the model covers 10 to 14).
 - Removing the reset of `config_done` in `u_dispatch` survives both benches,
