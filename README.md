@@ -151,8 +151,14 @@ since no sign-off run has yet judged a top of the present RTL):
   +29.8 ps at FF), and the routed top has 0 routing violations. On the
   partitions' budget view the routed top reads setup -62.4 ps at SS (TNS
   -5,924.1 ps) and 50 slew pins, further from closure than the 1.1 layout's
-  -40.4 ps, and the ECO stage (`top-eco`) was running when this was written;
-  `top-final`, the top's sign-off and the checks after it have not run.
+  -40.4 ps. The ECO stage's rounds 1 to 3 ended at -34.4, -7.7 and -8.0 ps
+  at SS (hold +3.2 ps at FF, no slew violation); round 3 gained nothing, and
+  its repair left -24.4 ps at `u_part3/scan_in[1]`, a partition pin that the
+  budget view times in func behind the top's `scan_in` port. The run was
+  stopped in round 4, so `top-eco` has no stamp, and `top-final`, the top's
+  sign-off and the checks after it have not run. If the build folder is
+  kept, `make signoff` in a clone of this commit redoes `top-eco` from
+  `top-route`'s stamp (about 2.5 h on 12 threads).
   Until the top's sign-off, the netlist simulation, the four-state check,
   the scan flush and the flat check pass on that layout, the present RTL is
   not signed off, and the run table, the integration notes' figures and the
