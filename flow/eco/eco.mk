@@ -13,7 +13,8 @@ ECO_SDC ?= constraints/$(ECO_DESIGN)_func.sdc
 ECO_OUT ?= build/eco/$(ECO_DESIGN)
 
 # repair steps and margins (ps, the slew margin in % of the limit); the router's repair
-# passes after its incremental pass; the clock step's limit (ps at the slow corner) and buffer
+# passes after its incremental pass; the clock step's limit (ps at the slow corner) and buffer.
+# ECO_REPAIR = vt: threshold voltage swaps alone, with no routing (flow/eco/eco.tcl)
 ECO_REPAIR ?= design hold setup
 ECO_HOLD_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 0

@@ -1,5 +1,6 @@
 # env: ECO_STEP (before, repair, then route), ECO_ODB (a routed database), ECO_SDC (constraint
-# files, read in order), ECO_OUT (output folder), ECO_REPAIR (any of clock, design, hold and setup),
+# files, read in order), ECO_OUT (output folder), ECO_REPAIR (any of clock, design, hold and setup,
+# or vt alone: threshold voltage swaps that keep every wire, below),
 # ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_ROUTE_PASSES (repair passes of the router),
 # ECO_WIRE_RES and ECO_WIRE_CAP (kOhm/um and fF/um for the slew repair's buffering),
 # ECO_SLEW_MARGIN (% of each slew limit that the slew repair keeps free),
@@ -513,6 +514,215 @@ proc merge_parasitics {corner} {
  $count taken from the global route"
 }
 
+# A round of threshold voltage swaps alone (ECO_REPAIR vt) keeps every cell's
+# layout, so no wire changes and the extraction of its input times it exactly.
+# A routing round re-routes many times the nets that its repair changes (on
+# run R6, 3,924 nets for 388 changed in round 2), and paths that it did not
+# touch then moved by 15 ps and more; a trial of these swaps on R6's round 2
+# took it from -8.8 to +0.5 ps at SS and from -0.3 to 0.0 ps hold at FF with
+# 24 swaps, the extraction read again after them giving the same figures.
+# Setup: the cells of each path under the setup margin one step faster,
+# where the cell's hold slack keeps the hold margin. Hold: the cells of each
+# path under the hold margin one step slower, where the cell's setup slack
+# keeps the setup margin. Clock: for a path still under the setup margin, the
+# leaf buffer of its launching register one step faster, or that of its
+# capturing register one step slower, where neither the design's worst setup
+# slack nor its worst hold slack gets worse. Each swap stands only if its
+# endpoint gains. The ECO's cells to avoid (DONT_USE_CELLS) do not bind a swap
+# between twins of a cell that is already in place
+proc vt_parts {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} { return [list $base $vt] }
+  return {}
+}
+# the twin one step faster (1) or slower (-1) with the same layout, or ""
+proc vt_twin {master step} {
+  set parts [vt_parts $master]
+  if {$parts eq ""} { return "" }
+  lassign $parts base vt
+  set order {R L SL}
+  set i [expr {[lsearch $order $vt] + $step}]
+  if {$i < 0 || $i >= [llength $order]} { return "" }
+  set twin $base[lindex $order $i]
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [layout $twin] ne [layout $master]} { return "" }
+  return $twin
+}
+proc vt_swap_to {inst master} {
+  # the slow and fast libraries both hold the master: the timer maps it to each corner
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+# a cell's worst slack of one kind (slack_max or slack_min) over its pins, in ps
+proc vt_cell_slack {inst property} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc vt_is_clock_cell {inst} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+proc vt_worst {side} {
+  return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+  }]]
+}
+proc vt_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports $name] }
+  return $pin
+}
+# endpoints under the margin (ps) on side max or min: each as its name, its
+# path's data cells (the launching register included) and the clock pin that
+# launches it. A path object does not outlive a change of the netlist, so
+# only names leave here
+proc vt_paths {side margin} {
+  set result {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set cells {}
+    set launch ""
+    # the path's pins run from its endpoint back to the clock source
+    foreach pin [[$end path] pins] {
+      set direction [get_property $pin direction]
+      if {$launch eq "" && $direction eq "input" && [sta::is_clock $pin]} { set launch [get_full_name $pin] }
+      if {$direction ne "output" || [get_property $pin is_port]} continue
+      set inst [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] || [vt_is_clock_cell $inst]} continue
+      lappend cells [get_full_name $inst]
+    }
+    lappend result [list [get_full_name [$end pin]] [lsort -unique $cells] $launch]
+  }
+  return $result
+}
+# data cells of paths under the margin one step faster (side max) or slower (min)
+proc vt_data {side} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$side eq "max"} {
+    lassign [list slack_max slack_min 1 $setup_margin $hold_margin] own other step margin other_margin
+  } else {
+    lassign [list slack_min slack_max -1 $hold_margin $setup_margin] own other step margin other_margin
+  }
+  set swaps 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set paths [vt_paths $side $margin]
+    set done 0
+    foreach path $paths {
+      lassign $path end_name cells
+      set end [vt_endpoint $end_name]
+      foreach name $cells {
+        set before [get_property $end $own]
+        if {$before >= $margin} break
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set twin [vt_twin $master $step]
+        if {$twin eq ""} continue
+        vt_swap_to $inst $twin
+        if {[get_property $end $own] <= $before + 0.05 || [vt_cell_slack $inst $other] < $other_margin} {
+          vt_swap_to $inst $master
+        } else {
+          incr done
+        }
+      }
+    }
+    note "vt [expr {$side eq "max" ? "setup" : "hold"}] pass $pass: [llength $paths] endpoints under $margin ps, $done cells swapped"
+    incr swaps $done
+    if {$done == 0} break
+  }
+  return $swaps
+}
+# the clock pin's leaf driver of the launching (faster) and capturing (slower) register
+proc vt_clock {} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set candidates {}
+  foreach path [vt_paths max $setup_margin] {
+    lassign $path end_name cells launch
+    set end [vt_endpoint $end_name]
+    set clock_pins {}
+    if {$launch ne ""} { lappend clock_pins [get_pins $launch] 1 }
+    if {[llength [get_pins -quiet $end_name]]} {
+      foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $end_name]] -filter "direction == input"] {
+        if {[sta::is_clock $pin]} { lappend clock_pins $pin -1 }
+      }
+    }
+    foreach {pin step} $clock_pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend candidates [list $end_name [get_full_name [get_cells -of_objects $driver]] $step]
+      }
+    }
+  }
+  set swaps 0
+  foreach candidate $candidates {
+    lassign $candidate end_name name step
+    set end [vt_endpoint $end_name]
+    set before [get_property $end slack_max]
+    if {$before >= $setup_margin} continue
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set twin [vt_twin $master $step]
+    if {$twin eq ""} continue
+    set worst_setup [vt_worst max]
+    set worst_hold [vt_worst min]
+    vt_swap_to $inst $twin
+    set after [get_property $end slack_max]
+    if {$after <= $before + 0.05 || [vt_worst max] < min($worst_setup, $setup_margin) - 0.05
+        || [vt_worst min] < min($worst_hold, $hold_margin)} {
+      vt_swap_to $inst $master
+    } else {
+      incr swaps
+      note [format "vt clock: %s %s to %s, %s from %.1f to %.1f ps" $name $master $twin $end_name $before $after]
+    }
+  }
+  note "vt clock: $swaps leaf buffers swapped"
+  return $swaps
+}
+
+if {$step eq "repair" && $::env(ECO_REPAIR) eq "vt"} {
+  # a threshold voltage swap marks its nets for the global router, which must
+  # be started for that (without it the swap stops with signal 11)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  } else {
+    source $::env(FASTROUTE_TCL)
+  }
+  set start [clock seconds]
+  set cells_before [cells]
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $out/eco_before.spef }
+  constrain
+  global_route -start_incremental
+  set swaps [vt_data max]
+  incr swaps [vt_data min]
+  incr swaps [vt_data max]
+  incr swaps [vt_clock]
+  # the incremental global route is left open: closing it routes the swapped
+  # cells' nets again and takes their wires (on a trial, 283 nets lost them)
+  timing "after $swaps threshold voltage swaps, on the extraction"
+  # nothing but swaps to a master of the same layout
+  set changes {}
+  set swapped 0
+  set cells_after [cells]
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} { lappend changes "$name added"; continue }
+    lassign $cell master location orient pins
+    lassign [dict get $cells_before $name] master_before location_before orient_before pins_before
+    if {$master ne $master_before} {
+      if {[layout $master] ne [layout $master_before]} { lappend changes "$name resized to $master" }
+      incr swapped
+    }
+    if {$location ne $location_before || $orient ne $orient_before} { lappend changes "$name moved" }
+    if {$pins ne $pins_before} { lappend changes "$name connected otherwise" }
+  }
+  dict for {name cell} $cells_before { if {![dict exists $cells_after $name]} { lappend changes "$name removed" } }
+  if {[llength $changes]} { error "eco: the vt round changed more than thresholds: [join [lrange $changes 0 9] {, }]" }
+  note "vt round: $swapped cells swapped to the same layout, nothing else changed; it took [expr {[clock seconds] - $start}] s"
+  write_db $out/eco_repaired.odb
+  exit
+}
+
 if {$step eq "repair"} {
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -562,21 +772,28 @@ source $out/eco_before.tcl
 # nets without wires; its later passes work only where violations are left,
 # with costs that rise every seven passes as in the router's own schedule
 set start [clock seconds]
-detailed_route -single_step_dr -output_drc $out/eco_drc.rpt -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
-set violations [drt::detailed_route_num_drvs]
-note "router incremental pass: $violations violations"
-for {set pass 0} {$pass < $::env(ECO_ROUTE_PASSES) && $violations > 0} {incr pass} {
-  set scale [expr {1 << ($pass / 7)}]
-  drt::step_dr 7 [expr {-($pass % 7)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {16 * $scale}] 0.95 0 false
+set vt_round [expr {$::env(ECO_REPAIR) eq "vt"}]
+if {$vt_round} {
+  # the vt round keeps every wire and the fill: nothing to route
+  set violations 0
+  note "vt round: no routing"
+} else {
+  detailed_route -single_step_dr -output_drc $out/eco_drc.rpt -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set violations [drt::detailed_route_num_drvs]
-  note "router pass [expr {$pass + 1}]: $violations violations"
+  note "router incremental pass: $violations violations"
+  for {set pass 0} {$pass < $::env(ECO_ROUTE_PASSES) && $violations > 0} {incr pass} {
+    set scale [expr {1 << ($pass / 7)}]
+    drt::step_dr 7 [expr {-($pass % 7)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {16 * $scale}] 0.95 0 false
+    set violations [drt::detailed_route_num_drvs]
+    note "router pass [expr {$pass + 1}]: $violations violations"
+  }
+  drt::step_end
+  set violations [drt::detailed_route_num_drvs]
+  note "detailed route took [expr {[clock seconds] - $start}] s, $violations violations left"
 }
-drt::step_end
-set violations [drt::detailed_route_num_drvs]
-note "detailed route took [expr {[clock seconds] - $start}] s, $violations violations left"
 set open [expr {![design_is_routed -verbose]}]
-filler_placement $::env(FILL_CELLS)
+if {!$vt_round} { filler_placement $::env(FILL_CELLS) }
 check_placement -verbose
 
 lassign [wires] length_after wires_after
@@ -596,7 +813,9 @@ dict for {name data} $wires_after {
     incr rerouted
   }
 }
-note "nets routed again: [expr {$rerouted + $new}] ($new new, $rerouted changed), of [dict size $wires_after] routed nets"
+set lost [llength [lmap name [dict keys $wires_before] { if {[dict exists $wires_after $name]} continue; set name }]]
+note "nets routed again: [expr {$rerouted + $new}] ($new new, $rerouted changed), of [dict size $wires_after] routed nets;\
+ $lost nets routed before have no wire now"
 note [format "wire length after: %.1f um (%+.1f um)" $length_after [expr {$length_after - $length_before}]]
 
 # verdict: a violation the router left, an open net, or a corner or the max
@@ -615,6 +834,9 @@ if {[env_var_exists_and_non_empty ECO_BASELINE]} {
 set failures {}
 if {$violations > 0} { lappend failures "$violations routing violations" }
 if {$open} { lappend failures "nets left open" }
+if {$vt_round && $rerouted + $new + $lost > 0} {
+  lappend failures "the vt round changed the wires of [expr {$rerouted + $new + $lost}] nets"
+}
 set worse {}
 dict for {key after} $slacks_after {
   set before [dict get $baseline $key]

@@ -97,11 +97,13 @@ top-route: top-grt
 # The final stage runs in the flow variant eco, which holds only the ECO's
 # database as 5_route.odb and the route's constraints; its do- targets skip
 # the dependency chain, which would rebuild the flow in that variant
-# Each round repairs the last one's result, until one leaves no negative slack
-# and no slew violation: on run T11 one round took setup at SS from -35.2 to
-# -2.4 ps and the slew violations from 20 to 1. Each round's verdict compares
-# with the routed top before the first round, and a round before the last may
-# end worse than that, since the next one starts from it.
+# Each routing round repairs the last one's result, until one leaves no
+# negative slack and no slew violation: on run T11 one round took setup at SS
+# from -35.2 to -2.4 ps and the slew violations from 20 to 1. A last round of
+# threshold voltage swaps alone (ECO_REPAIR = vt) follows, which keeps every
+# wire. Each round's verdict compares with the routed top before the first
+# round; a routing round may end worse than that, since the next one starts
+# from it, and the last round may not.
 TOP_ECO_OUT ?= $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/eco
 # The clock step buffers clock pins over 50 ps at SS (sign-off's
@@ -117,8 +119,12 @@ TOP_ECO_SLEW_MARGIN ?= 10
 # Round 1 on that run lost 55.7 ps the same way, and a trial of it with the
 # clock step and these margins 62.9 ps (+15.0 to -47.9 ps). On run T13 rounds
 # 1 to 3 gave -41.4, -0.7 and +11.0 ps at SS, and round 3 left one pin 0.9 ps
-# over its slew limit: hence a fourth round
-TOP_ECO_ROUNDS ?= 4
+# over its slew limit. On run R6 (four rounds) they gave -33.7, -8.8, -13.3 and
+# -21.4 ps at SS and +5.4, -0.3, -4.0 and -7.0 ps hold at FF: each routing
+# round re-routes 8 to 11 times the nets that it changes, and paths that it did
+# not touch move. Hence two routing rounds; a vt round on R6's round 2 ended
+# at +4.3 ps at SS and +5.3 ps hold at FF on its extraction (doc/eco.rst)
+TOP_ECO_ROUNDS ?= 2
 # The rounds time the partitions by a view held to their port budgets
 # (flow/measure/budget_view.tcl): the abstract lets the top spend the slack
 # inside the partition, and on T13 the flat check found window inputs at up to
@@ -135,10 +141,17 @@ top-eco: top-route
 	    ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_PART_SLOW_LIB=$(TOP_ECO_BUDGET_VIEW) ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BASELINE=$(TOP_ECO_OUT)/round1/eco_before.tcl \
-	    ECO_ALLOW_WORSE=$$([ $$round -lt $(TOP_ECO_ROUNDS) ] && echo 1 || echo 0) || exit 1; \
+	    ECO_ALLOW_WORSE=1 || exit 1; \
 	  database=$(TOP_ECO_OUT)/round$$round/eco.odb; \
 	  if [ -e $(TOP_ECO_OUT)/round$$round/eco_clean ]; then break; fi; \
 	done; \
+	$(MAKE) --no-print-directory -f $(TOP_REPO)/flow/eco/eco.mk eco ECO_DESIGN=gsdf_top \
+	  ECO_ODB=$$database ECO_OUT=$(TOP_ECO_OUT)/vt ECO_THREADS=$(TOP_THREADS) \
+	  ECO_ABSTRACT=$(TOP_ABSTRACT_DIR) ECO_PART_SLOW_LIB=$(TOP_ECO_BUDGET_VIEW) ECO_REPAIR=vt \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BASELINE=$(TOP_ECO_OUT)/round1/eco_before.tcl \
+	  ECO_ALLOW_WORSE=0 || exit 1; \
+	database=$(TOP_ECO_OUT)/vt/eco.odb; \
 	cp $$database $(TOP_ECO_OUT)/eco.odb; \
 	cp $${database%.odb}.v $(TOP_ECO_OUT)/eco.v
 	mkdir -p $(TOP_ECO_RESULTS)
