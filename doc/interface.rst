@@ -353,7 +353,8 @@ values that the registers hold in the core cycle that ends at the
      - ORIGIN_ACTIVE
      - RO
      - 0
-     - origin of the window in the partitions, same fields
+     - origin of the window being broadcast or in the partitions, same fields;
+       a refill's origin from cycle B0
    * - 0x0020
      - LINK_COUNT
      - RW
