@@ -3,10 +3,11 @@ ECO stage
 
 ``make eco`` is the flow's timing ECO on a routed database: the stage that
 fixes the last violations of a routed run without routing it again. On the
-top it is the stage ``top-eco`` of ``make signoff``, in up to
-``TOP_ECO_ROUNDS`` rounds (four), each on the last one's result, until one
-leaves no negative slack and no slew violation; ``top-final`` then fills and
-streams its database.
+top it is the stage ``top-eco`` of ``make signoff``: up to
+``TOP_ECO_ROUNDS`` routing rounds (two), each on the last one's result, until
+one leaves no negative slack and no slew violation, then one round of
+threshold voltage swaps alone (``ECO_REPAIR=vt``, section Threshold voltage
+round), which keeps every wire; ``top-final`` then streams its database.
 
 ``make eco`` repairs timing on a routed database and routes
 again only the nets whose connections change. ``ECO_DESIGN`` names the
@@ -220,8 +221,9 @@ partition input at 100 ps against 100 ps).
 Convergence
 ~~~~~~~~~~~
 
-On the top of the present RTL the rounds do not converge. Run R6 (2935c3c,
-``runs/runs.rst``), timed on the partitions' budget view:
+On the top of the present RTL the routing rounds do not converge. Run R6
+(2935c3c, four routing rounds, ``runs/runs.rst``), timed on the partitions'
+budget view:
 
 ============  ==============  ============  ==================
 Round         Setup WNS, SS   Hold WNS, FF  Nets routed again
@@ -233,25 +235,68 @@ before 1      -62.4 ps        +5.5 ps       --
 4             -21.4 ps        -7.0 ps       1,052
 ============  ==============  ============  ==================
 
-Two trial rounds outside ``make signoff`` (the stage's arguments on 3
-threads), from R5's round 3 with the setup repair sizing only, went from
--8.0 to -0.6 and then -14.1 ps at SS, and hold at FF from +3.2 to -0.8 and
--0.4 ps. In each round the repair leaves the paths it times at or above its
-margins on its estimate, apart from port feedthroughs already at their
-fastest cells, and the route then moves other paths. In R6's rounds 2 and 3
-the worst endpoints after the route were ones that the repair had not
-changed: ``u_part1/scan_in[1]`` (a feedthrough from the ``scan_in[3]`` port,
-+1.7 ps or more after round 2, -13.3 ps after round 3) and the hold path
-from ``tile_tdata[71]`` into ``u_tile_fill`` (-0.3, then -4.0 ps at FF).
-A round re-routes 8 to 11 times as many nets as its repair changes (round
-3: 2,117 nets for 243 changed), since the router's repair passes move the
-wires of neighbouring nets as well.
+In each round the repair leaves the paths it times at or above its margins
+on its estimate, apart from port feedthroughs already at their fastest
+cells, and the route then moves other paths. In R6's rounds 2 and 3 the
+worst endpoints after the route were ones that the repair had not changed:
+``u_part1/scan_in[1]`` (a feedthrough from the ``scan_in[3]`` port, +1.7 ps
+or more after round 2, -13.3 ps after round 3) and the hold path from
+``tile_tdata[71]`` into ``u_tile_fill`` (-0.3, then -4.0 ps at FF). A round
+re-routes 8 to 11 times as many nets as its repair changes (round 3: 2,117
+nets for 243 changed), since the router's repair passes move the wires of
+neighbouring nets as well. The top therefore runs two routing rounds and
+ends with the threshold voltage round.
 
-Not done yet: a last round that only swaps threshold voltages keeps every
-wire, so its extraction would equal its estimate. ``repair_timing -setup
--sequence vt_swap`` restricts the repair to that move (a session on the
-partition's placed database printed "Repair move sequence: VTSwapSpeed");
-its use in the flow, and what a hold miss needs in such a round, are untried.
+Threshold voltage round
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ECO_REPAIR=vt`` the round changes nothing but the threshold voltage
+of cells, between twins of the same outline, pins and obstructions (``_R``,
+``_L`` and ``_SL``). No wire changes, so the extraction of the round's input
+times the result exactly; the route step routes nothing and keeps the fill.
+The repair step, on that extraction:
+
+1. Setup. For each endpoint under ``ECO_SETUP_MARGIN``, the data cells of its
+   worst path (the launching register included, clock cells and partitions
+   not) go one step faster, each only where its endpoint gains and the cell's
+   own hold slack stays at ``ECO_HOLD_MARGIN`` or more. Up to five passes.
+2. Hold. For each endpoint under ``ECO_HOLD_MARGIN``, the cells of its worst
+   hold path go one step slower, each only where its endpoint gains and the
+   cell's setup slack stays at ``ECO_SETUP_MARGIN`` or more. Then step 1
+   again.
+3. Clock. For each endpoint still under the setup margin, the leaf driver of
+   its launching register's clock goes one step faster, and that of its
+   capturing register one step slower, each only where its endpoint gains
+   and neither the design's worst setup slack (below the margin) nor its
+   worst hold slack (below the hold margin) gets worse.
+
+The swaps use ``replace_cell`` and run inside an open incremental global
+route: without it the first swap stops with signal 11 in the global
+router's callback, and closing it routes the swapped cells' nets globally
+and takes their detailed wires (on the first trial, 283 nets lost them and
+the verdict failed with open nets and hold at FF at -59.2 ps). The ECO's
+cells to avoid do not bind a swap between twins of a cell already in place
+(the hold buffers ``HB4xp67`` are among them). The repair fails if anything
+but such a swap changed; the verdict fails if any net's wire changed, was
+added or was lost.
+
+``repair_timing -setup -sequence vt_swap`` was tried in place of steps 1 and
+3 on R6's round 2 and not kept: besides 125 threshold swaps it resized 3
+cells to another layout and swapped pins on 3, which needs routing, and it
+left hold at -20.1 ps at FF.
+
+A trial of the round on R6's round 2 (the stage's arguments, 8 threads,
+outside ``make signoff``) took setup at SS from -8.8 to +4.3 ps and hold at
+FF from -0.3 to +5.3 ps on its extraction, with 141 cells swapped in 57 s
+and no wire changed; three of the swaps were leaf clock buffers, one of
+which took ``u_part1/win_data[200]`` from -2.3 to +4.3 ps.
+
+In run R7 (``make signoff`` of b80bd53, run record, section "R7") the stage
+gave the same figures: its two routing rounds repeated R6's rounds 1 and 2
+line for line, and the threshold voltage round swapped 141 cells in
+64 s and ended at +4.3 ps at SS and +5.3 ps hold at FF. The top's sign-off,
+which times the partitions by their abstract, read setup +7.0 ps at SS and
+hold +5.5 ps at FF on the final top.
 
 Results
 ~~~~~~~
@@ -301,8 +346,14 @@ verdict was seen to fail on a real result: the second run of ECO on T6 ended
 with ``FAIL worst slack max slew from -171.0 to -436.2 ps`` (the first
 version of the repair step), and the first round of the ``make signoff``
 run of f1b690f with ``FAIL worst slack slow max from -30.8 to -41.4 ps;
-worst slack fast min from 4.1 to -0.7 ps``. The exits for router violations
-left and an open net have not been seen to fire. ``ECO_ALLOW_WORSE`` let
+worst slack fast min from 4.1 to -0.7 ps``. The exit for router violations
+left has not been seen to fire. The exits for an open net and for a vt round
+that changed wires fired on a copy of the script that closes the
+incremental global route after the swaps (outside the repository, 3 threads,
+on R6's round 2): ``FAIL nets left open; the vt round changed the wires of
+283 nets; worst slack slow min from -0.4 to -47.1 ps; worst slack fast min
+from 5.5 to -59.2 ps``. The vt repair's own exit for a change other than a
+swap has not been seen to fire. ``ECO_ALLOW_WORSE`` let
 round 1 through in runs R1 (-30.8 to -41.4 ps at SS, +4.1 to -0.7 ps at FF)
 and R2 (-40.4 to -40.8 ps, +4.1 to -3.4 ps), and the later rounds repaired
 both.

@@ -15,15 +15,15 @@ gsdf_top,bench_refill_cycles,511
 gsdf_top,bench_result_latency,29
 gsdf_top,bench_sweep_cycles,8192
 gsdf_top,bench_thru_latency,2
-gsdf_top,cell_area_um2,5806.47
+gsdf_top,cell_area_um2,5798
 gsdf_top,core_area_um2,128534
 gsdf_top,die_area_um2,130131
 gsdf_top,excepted_endpoints,0
-gsdf_top,exceptions,4
-gsdf_top,hold_slack_ns,0.003078
+gsdf_top,exceptions,3
+gsdf_top,hold_slack_ns,0.0055
 gsdf_top,period_ns,0.938
-gsdf_top,power_mw,335.01
-gsdf_top,setup_slack_ns,0.01576
-gsdf_top,synth_cells,19689
-gsdf_top,timed_endpoints,31854
-gsdf_top,wire_length_um,1.01926e+06
+gsdf_top,power_mw,335.292
+gsdf_top,setup_slack_ns,0.007012
+gsdf_top,synth_cells,19637
+gsdf_top,timed_endpoints,37723
+gsdf_top,wire_length_um,1.01654e+06

@@ -12,60 +12,61 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
-Release 1.1 (tag `v1.1`) is signed off, and its figures come from run
-R2, one `make signoff` on a clean clone of commit 5491557: the whole
-`signoff` run says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`, so does
-`signoff run signoff/NAME.toml --release` at each level, and every check of
-the project's own passes, the flat check of the partition budgets included
-(`make signoff`: PASS, 35 of 35 entries). Release 1.0 (commit a539c65, tag
-`v1.0`, run R1) missed that one check.
-
-The present RTL differs from release 1.1 in one change (commit 4008b9b): a
+The present RTL is laid out and signed off by `signoff` at both levels:
+run R7, one `make signoff` of commit b80bd53 in the clone and build folder
+of runs R5 and R6, says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`,
+and so does `signoff run signoff/NAME.toml --release` at each level. The
+present RTL differs from release 1.1 in one change (commit 4008b9b): a
 LINK_COUNT write while ENABLE is 1 is refused with SLVERR, since a count
 changed under a running pose stream could leave dispatch waiting for a pose
-that never comes (bench run `csr`, steps 8 and 9, `runs/linkcount_bench.txt`).
-The top's layout is now built by `make signoff` from synthesis of the present
-RTL, with a scan enable step at the end of its global route, since `scan_en`
-is timed at the top in the shift mode. That layout is not signed off: in
-its runs R5 and R6 the top's ECO stage did not close timing, and no sign-off
-run has judged the top (section State, Open). The table below gives
-release 1.1's figures.
+that never comes (bench run `csr`, steps 8 and 9,
+`runs/linkcount_bench.txt`). Every check of the project's own passes on
+R7's final databases except one: the flat check of the partition budgets
+(`make measures`) finds four port groups outside their budgets in func at
+SS, by 0.4 ps on window inputs and by up to 12.9 ps on the result outputs'
+minimum, while flat timing itself meets (section State, Open; the row
+`flat` of `signoff/pending`). `make signoff` therefore says FAIL on that one
+entry, and the present layout is not a release. Release 1.1 (tag `v1.1`,
+run R2, commit 5491557) is the last layout on which every check passed. The
+figures below are R7's, at commit b80bd53, unless the Run column says
+otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS | P6, signed off again in R2 |
-| Core clock, top | as above | setup +15.8 ps (SS), hold +3.1 ps (FF), +10.0 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks | R2 (`runs/signoff_gsdf_top.txt`) |
-| Core clock, flat across the levels | as above | func: setup +16.2 ps and hold +10.0 ps (SS), hold +3.1 ps (FF); shift: setup +7,163.0 ps, hold +10.0 ps (SS) and +3.1 ps (FF) | R2, `make measures` |
-| Partition budgets, one set for four places | flat timing in both modes | every judged port of the four partitions within its budget; worst against 300 ps: window inputs 294.0 ps (`u_part1/win_data[106]`), configuration inputs 274.1 ps, operand inputs 270.1 ps, result outputs 267.9 ps | R2 with P6, `make measures` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R2, `make fourstate-rtl`, `fourstate-netlist` |
-| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist |
-| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R2 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (44 runs) | bench, RTL; R2 gatesim |
-| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R2, `make scan-flush` |
+| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS, also with `--release` | P6, signed off again in R7 |
+| Core clock, top | as above | setup +7.0 ps (SS), hold +5.5 ps (FF), +20.2 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks, also with `--release` | R7 (`runs/signoff_gsdf_top.txt`) |
+| Core clock, flat across the levels | as above | func: setup +11.1 ps and hold +20.2 ps (SS), hold +5.5 ps (FF); shift: setup +5,436.6 ps, hold +20.2 ps (SS) and +5.5 ps (FF) | R7, `make measures` |
+| Partition budgets, one set for four places | flat timing in both modes | missed in func at SS: window inputs up to 300.4 ps against 300 ps (`u_part1/win_data[108]`; 3 ports), result outputs down to -62.9 ps against the -50 ps minimum (`u_part0/part_res_tag[11]`; 35 ports in `u_part0` and `u_part2`); within budget: configuration inputs 279.0 ps, operand inputs 269.9 ps, result outputs 248.2 ps; shift and FF pass | R7 with P6, `make measures` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R7, `make fourstate-rtl`, `fourstate-netlist` |
+| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist (R7) |
+| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist (R7) |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R7 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (48 runs) | bench, RTL; R7 gatesim |
+| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R7, `make scan-flush` |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,150 final | P6 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,689 at synthesis; 37,503 final with the trees, repeaters and hold buffers | R2 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,637 at synthesis; 37,090 final with the trees, repeaters and hold buffers | R7 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P6, `make measure-utilization` |
-| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R2, P6 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | R2, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 15.1% | P6, R2, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R2 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R2 |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R2 sign-off runs |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R2 sign-off runs |
-| CI time | about 20 minutes | 1,378 s, 16 of 16 steps | `make ci` on a clean clone of 2935c3c, `CI_CORES=3`, beside run R6 and an ECO trial |
+| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R7, P6 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | R7, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 15.4% | P6, R7, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R7 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R7 |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R7 sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R7 sign-off runs |
+| CI time | about 20 minutes | 468 s, 16 of 16 steps | `make ci` on a clean clone of e159d89, `CI_CORES=6`, machine otherwise idle |
 
-R2 (`runs/runs.rst`, section "R2") ran on the clone and build folder of
-R1, brought to 5491557: the stages up to the top's detailed route had
-unchanged inputs and were skipped by their stamps (the times below say
-where each was built), and the top's ECO stage (four rounds, now timing
-the partitions by their budget view) and every entry after it ran in it.
-The table, `runs/signoff.csv`, the top's excerpt and the layout picture
-come from R2, at 5491557; the partition's excerpt comes from
-`signoff run signoff/gsdf_part.toml --release` on run R5's partition (at
-4008b9b), whose figures are P6's. The partition's layout figures are those of run P6
-(the partition stages of `make signoff` on a clean clone of 3fc259b), whose
-databases R2 signed off again.
+R7 (`runs/runs.rst`, section "R7") ran on the clone and build folder of R5
+and R6, brought to b80bd53: the stages up to the top's detailed route had
+unchanged inputs and were skipped by their stamps (built in R5 at 4008b9b,
+the partition's at a6d6f3d with P6's figures), and the top's ECO stage (two
+routing rounds and a round of threshold voltage swaps alone, ECO stage
+document) and every entry after it ran in it. The table, `runs/signoff.csv`,
+both sign-off excerpts, the measures, the bus plan, the views listing and
+the layout picture come from R7, at b80bd53; the `--release` excerpts
+(`runs/signoff_release_NAME.txt`) come from runs on R7's databases. The
+partition's layout figures are those of run P6 (the partition stages of
+`make signoff` on a clean clone of 3fc259b), whose databases R5 rebuilt to
+the last digit and R7 signed off again.
 
 ## State
 
@@ -96,19 +97,23 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
-- Release 1.1, both levels signed off by one `make signoff` (R2): SIGNOFF PASS for
-  `gsdf_part` (28 checks pass) and `gsdf_top` (29 checks pass) in `func`
-  and `shift` at SS, TT and FF, and with `--release` at each level. The
-  top's ECO stage took setup at SS from -40.4 ps on the routed top, as the
-  partitions' budget view times it, to +14.8 ps in four rounds, hold to
-  +3.2 ps at FF and its 66 slew pins to none.
-- Every check of the project's own on R2's final databases: flat timing in
-  both modes at SS and FF with every partition port within its budget, the
-  clock arrival across the levels, the scan flush of every chain of both
-  levels and the broken-chain case, the four-state check of both levels'
-  RTL and final netlists, the netlist simulation figures, utilization,
-  channels, SLVT share, the bus plan (`doc/bus_plan.rst`, generated from R2)
-  and the hand-off views (`runs/views.txt`), each with its failing cases.
+- The layout of the present RTL, signed off by `signoff` at both levels in
+  one `make signoff` (R7): SIGNOFF PASS for `gsdf_part` and `gsdf_top` (29
+  checks pass at each level) in `func` and `shift` at SS, TT and FF, and
+  with `--release` at each level. The top's ECO stage took setup at SS from
+  -62.4 ps on the routed top, as the partitions' budget view times it, to
+  -8.8 ps in two routing rounds and to +4.3 ps in the threshold voltage
+  round, hold at FF to +5.3 ps and its 50 slew pins to none; the threshold
+  voltage round swapped 141 cells and routed no net again.
+- Every check of the project's own on R7's final databases but the flat
+  budget check (Open): flat timing in both modes at SS and FF, the clock
+  arrival across the levels, the scan flush of every chain of both levels
+  and the broken-chain case, the four-state check of both levels' RTL and
+  final netlists, the netlist simulation figures, utilization, channels,
+  SLVT share, the bus plan (`doc/bus_plan.rst`, generated from R7) and the
+  hand-off views (`runs/views.txt`), each with its failing cases.
+- Release 1.1 (tag `v1.1`, run R2 of 5491557): both levels SIGNOFF PASS,
+  with `--release` too, and every check of the project's own passed.
 - The partition budgets across the levels: the top's ECO stage times the
   partitions by a budget view of the partition's slow corner
   (`make measure-budget-view`, ECO stage section "Partition budgets"), in
@@ -140,40 +145,18 @@ Closed:
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
-Open (each miss would be a row of `signoff/pending`; the list has none,
-since no sign-off run has yet judged a top of the present RTL):
-- The layout of the present RTL. Run R5 (`runs/runs.rst`), `make signoff`
-  of 4008b9b from an empty build folder (partition on 8 threads, top on 12):
-  the partition's stages repeat P6's figures to the last digit and its
-  sign-off, with `--release` too, says SIGNOFF PASS
-  (`runs/signoff_gsdf_part.txt`). The top's stages through `top-route` are
-  built: the scan enable step at the end of `top-grt` added 7 delay cells
-  at the `scan_en` port (hold on the route's estimate from -52.7 to
-  +29.8 ps at FF), and the routed top has 0 routing violations. On the
-  partitions' budget view the routed top reads setup -62.4 ps at SS (TNS
-  -5,924.1 ps) and 50 slew pins, further from closure than the 1.1 layout's
-  -40.4 ps. R5's ECO rounds 1 to 3 ended at -34.4, -7.7 and -8.0 ps; its
-  round 4, run again in the next session, stopped with RSZ-0074 in the
-  setup repair's buffering. Commit 2935c3c makes that repair size cells
-  only. Run R6, `make signoff` of 2935c3c on R5's stamps, redid `top-eco`
-  (179.9 min): its rounds ended at setup -33.7, -8.8, -13.3 and -21.4 ps at
-  SS and hold +5.4, -0.3, -4.0 and -7.0 ps at FF, and round 4's verdict
-  failed (hold at FF worse than before round 1), so `top-eco` failed, and
-  `top-final` and the 12 entries that need it, the top's sign-off among
-  them, did not run (`make signoff`: 14 of 38 failed or not run). The rounds do
-  not converge: each re-routes 8 to 11 times as many nets as its repair
-  changes (1,052 to 6,396), and a path that it did not repair moved by 15 ps or
-  more (`u_part1/scan_in[1]`, round 3)
-  (ECO stage document, section "Convergence"). Until a top of the present
-  RTL passes its sign-off, the netlist simulation, the four-state check,
-  the scan flush and the flat check, the present RTL is not signed off, and
-  the run table, the integration notes' figures and the hand-off views
-  listing (`runs/views.txt`) are still those of release 1.1 (R2).
-- The hand-off views' fixes made after 1.1 (the clock trees' sinks are the
-  registers, shift-mode views, stand-alone constraints read back in
-  OpenSTA, a record with paths relative to the project) have run only on
-  stand-ins of the top (R3's databases after the clock tree and after
-  global route).
+Open (each miss is a row of `signoff/pending`):
+- The flat check of the partition budgets on R7's final databases (row
+  `flat`). In func at SS, window inputs reach 300.4 ps against 300 ps
+  (`u_part1/win_data[108]`, `u_part3/win_data[97]` and `[99]`), and the
+  result outputs of `u_part0` (30 of 152 ports, down to -62.9 ps at
+  `part_res_tag[11]`) and `u_part2` (5 of 135, down to -56.0 ps) must hold
+  longer than the -50 ps minimum allows. Flat timing meets (setup +11.1 ps,
+  hold +20.2 ps at SS, +5.5 ps at FF), and the sign-off of the top, which
+  times the partitions by their abstract, passes. The result stations in
+  `u_reduce` are clocked at 592.8 ps at SS through a balance chain, where
+  `u_part0`'s clock pin has it at 304.3 ps; no cell that the ECO swapped
+  lies on the two worst paths (run record, section "R7").
 - The change order stage (`flow/change`, change order document) is not
   part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
   stopped in its scan enable step with EST-0104.
@@ -224,9 +207,7 @@ both modes (and their four failing cases), runs the scan flush on that
 netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
-side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a
-clean clone of 2935c3c, with `CI_CORES=3` beside run R6's ECO stage on 12
-threads and an ECO trial on 3, it passed 16 of 16 steps in 1,378 s. It writes the partition
+side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a clean clone of e159d89, with `CI_CORES=6` on an otherwise idle machine, it passed 16 of 16 steps in 468 s. It writes the partition
 abstract into `build/`, so run it in a clean clone, not in a tree whose
 `build/` holds a final partition.
 
@@ -234,21 +215,22 @@ abstract into `build/`, so run it in a clean clone, not in a tree whose
 from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
 check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
-is not run again (`doc/rebuild.rst`). Its stages took, on 8 threads
-(`build/signoff_run/summary.txt` of R2; the stages that R2 skipped by their
-stamps with the time and commit of the run that built them):
+is not run again (`doc/rebuild.rst`). Its stages took, the partition on 8
+threads and the top on 12 (`build/signoff_run/summary.txt` of R7; the stages
+that R7 skipped by their stamps with the time and commit of the run that
+built them, R5's):
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
-| `part-synth` | 1.0 min (3fc259b) | `top-synth` | 0.8 min (3e540a4) |
-| `part-floorplan` | 1.2 min (3fc259b) | `top-floorplan` | 1.5 min (3e540a4) |
-| `part-place` | 24.2 min (3fc259b) | `top-place` | 9.1 min (3e540a4) |
-| `part-cts` | 1.3 min (3fc259b) | `top-cts` | 3.7 min (da1ffe3) |
-| `part-route` | 15.4 min (3fc259b) | `top-grt` | 96.4 min (d0e6fee) |
-| `part-final` | 2.3 min (3fc259b) | `top-route` | 66.6 min (d0e6fee) |
-| `top-abstract` | 1.0 min (3fc259b) | `top-eco` | 209.5 min, four rounds of 71, 48, 46 and 43 min (R2) |
-| `signoff-part` | 5.0 min (R2) | `top-final`, `signoff-top` | 5.1 and 22.0 min (R2) |
-| own checks after `signoff-top` | 53 min (R2) | whole run from an empty build folder | about 8.7 h, by the sum |
+| `part-synth` | 1.1 min (a6d6f3d) | `top-synth` | 0.7 min (4008b9b) |
+| `part-floorplan` | 1.3 min (a6d6f3d) | `top-floorplan` | 1.8 min (4008b9b) |
+| `part-place` | 21.3 min (a6d6f3d) | `top-place` | 7.6 min (4008b9b) |
+| `part-cts` | 1.2 min (a6d6f3d) | `top-cts` | 3.0 min (4008b9b) |
+| `part-route` | 15.0 min (a6d6f3d) | `top-grt` | 78.9 min (4008b9b) |
+| `part-final` | 2.2 min (a6d6f3d) | `top-route` | 50.0 min (4008b9b) |
+| `top-abstract` | 0.8 min (4008b9b) | `top-eco` | 114.1 min: routing rounds of 62 and 46 min, the threshold voltage round 5 min (R7) |
+| `signoff-part` | 5.2 min (R7) | `top-final`, `signoff-top` | 5.1 and 19.2 min (R7) |
+| own checks after `signoff-top` | 83 min (R7) | whole run from an empty build folder | about 6.9 h, by the sum |
 
 Other targets:
 
