@@ -6,29 +6,31 @@ kinematics unit (west), the optimizer (east) and the memory fabric (north).
 Ports and registers are specified in the Graftonite-SDF interface; formats,
 latencies, floorplan, clocks and test in the Graftonite-SDF specification.
 
-Every figure below comes from the final databases of run R2 (top) and run
-P6 (partition), described in the run record (Runs, sections P6, T13 and
-"R2: make signoff of 5491557, the partitions timed by their budgets"),
-unless its paragraph names another source. P6 is the partition that
-``make signoff`` built on a clean clone of commit 3fc259b. Release 1.0
-(commit a539c65) gave the figures of run R1, the ``make signoff`` run of
-commit 033f72c (Runs, section "R1: the release run, make signoff of
-033f72c"); the figures are now R2's. R2 is one ``make signoff`` run of
-commit 5491557 on a clean clone. Its stages up to the top's detailed route
-had the same inputs as R1's and were skipped by their stamps: the
-partition's stages are P6's, and the top's up to its detailed route are
-T13's. Its ECO stage ran four rounds from the routed top and timed the
-partitions by their budget view (ECO stage, section Partition budgets): on
-that view setup at SS went from -40.4 ps before the first round to +14.8 ps
-after the fourth. Its final stage made a new final top. R2 then ran the
-whole sign-off run of each level and the project's own checks. The
-partition's sign-off run, on P6's databases, says SIGNOFF PASS, as it did
-in P6. The top's says SIGNOFF PASS with 29 checks passing: setup passes by
-+15.8 ps at SS and hold by +3.1 ps at FF. All 35 stages of the run pass, 13
-of them skipped as unchanged, so ``make signoff`` ends without an error;
-section Open items lists what is still open. The views were made by
-``make views`` in R2 from its final databases, and ``runs/views.txt`` lists
-them; the pin tables are those that ``make views-pins`` gives on them.
+Every figure below comes from the final databases of run R7 (top) and run
+P6 (partition), described in the run record (Runs, sections P6, R5 and
+"R7: make signoff of b80bd53, two routing rounds and a threshold voltage
+round"), unless its paragraph names another source. P6 is the partition
+that ``make signoff`` built on a clean clone of commit 3fc259b. R7 is one
+``make signoff`` run of commit b80bd53, the present RTL, in the clone and
+build folder of runs R5 and R6. Its stages up to the top's detailed route
+were skipped by their stamps: R5 built them, the partition's at a6d6f3d
+with P6's figures and the top's at 4008b9b. Its ECO stage ran two routing
+rounds from the routed top and then one round of threshold voltage swaps
+alone, which swapped 141 cells and routed no net again; it timed the
+partitions by their budget view (ECO stage, section Partition budgets).
+Its final stage made a new final top. R7 then ran the whole sign-off run of
+each level and the project's own checks. The partition's sign-off run says
+SIGNOFF PASS, as it did in P6. The top's says SIGNOFF PASS with 29 checks
+passing: setup passes by +7.0 ps at SS and hold by +5.5 ps at FF. Of the
+run's 38 entries 13 were skipped as unchanged and 24 passed. The entry
+``measures`` fails on four port budget checks of the flat timing, so
+``make signoff`` ends with an error; section Open items lists what is
+still open. The views were made by ``make views`` in R7 from the final
+databases of both levels, and ``runs/views.txt`` lists them. The pin tables
+are those that ``make views-pins`` gives on the abstracts ``gsdf_top.lef``
+and ``gsdf_part.lef`` of run R2 (``make signoff`` of 5491557, release 1.1);
+R7's two abstracts have the same sizes and sha256 prefixes
+(``runs/views.txt``).
 
 Hand-off views
 --------------
@@ -57,10 +59,8 @@ file can also be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF``
 and so on). Every session runs on at most 4 threads (``VIEWS_THREADS``).
 ``make views-selftest`` shows each of these checks fail on a bad input.
 
-No run has yet made the views below from final databases of both levels.
-``runs/views.txt`` still lists the views of R2, made by release 1.1's
-target: timing views of the functional mode only, which timed the
-partitions by their Liberty views, and the committed constraints alone.
+``runs/views.txt`` lists the views below, which R7 made by this target
+from the final databases of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ so that every rising edge of ``ctrl_clk`` coincides with one of
 ``core_clk``. The block has no synchronizers between the two and times every
 path between them as a synchronous path. Inside the block the ``ctrl_clk``
 registers are levelled to the ``core_clk`` registers: in the flat measure of
-R2 at SS their mean arrival is 530.9 ps against 514.4 ps
+R7 at SS their mean arrival is 554.3 ps against 556.4 ps
 (``runs/measures/clock-ss.txt``). The constraints give both clock ports an
 ideal edge at time 0, so any skew between the two pins at the boundary, and
 any jitter, comes out of the 28 ps setup and 10 ps hold uncertainty of the
@@ -403,8 +403,8 @@ constraints.
 
 Each port is timed against one clock: the AXI4-Lite ports against
 ``ctrl_clk`` and every other port against ``core_clk`` (section Top-level
-port budgets). The clock pins load the chip's clock net with 13.9 fF
-(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views of R2
+port budgets). The clock pins load the chip's clock net with 14.4 fF
+(``core_clk``) and 1.0 fF (``ctrl_clk``) at SS, as the timing views of R7
 give.
 
 ``rst_n`` is active low and synchronous to ``core_clk``; both its edges are
@@ -465,12 +465,10 @@ delay). The budgets are those of ``constraints/gsdf_top_func.sdc``:
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that
 every output drives 10 fF. The timing views time each input at 100 ps of
 slew and carry 100 ps as each input's slew limit (section Timing views).
-In R2's SS view the inputs load their drivers with 0.6 to 36.8 fF, 3.8 fF
-on average. The largest loads are on ``traj_in`` (up to 36.8 fF),
-``scan_in`` (up to 25.5 fF), ``pose_tag`` (up to 12.2 fF), ``pose_data``
-(up to 11.7 fF), ``rst_n`` (6.4 fF) and ``pose_valid`` (5.9 fF), whose pins
-are joined to their first cell, a port buffer or a hold buffer, by long
-wires.
+In R7's SS view the inputs load their drivers with 0.6 to 36.0 fF, 4.7 fF
+on average. The largest loads are on ``traj_in`` (up to 36.0 fF),
+``scan_in`` (up to 19.5 fF), ``pose_tag`` (up to 18.2 fF), ``pose_data``
+(up to 13.1 fF) and ``pose_valid`` (10.7 fF).
 
 In the functional mode ``scan_en`` and ``scan_mode`` must be held at 0; the
 constraints hold them there. In the shift mode (``gsdf_top_shift.sdc``) both
@@ -485,12 +483,12 @@ Port budgets and insertion delay
 Every port budget counts from the mean clock arrival at the block's own port
 registers. The clock insertion delay from the ``core_clk`` pin to those
 registers is therefore not part of a budget, and the integrator must balance
-the chip's clock to it. In R2 the mean arrival that the budgets count from,
-the mean over the top's registers, is 514.4 ps at SS and 309.1 ps at FF on
-``core_clk``, and 530.9 ps and 294.7 ps on ``ctrl_clk``
+the chip's clock to it. In R7 the mean arrival that the budgets count from,
+the mean over the top's registers, is 556.4 ps at SS and 337.1 ps at FF on
+``core_clk``, and 554.3 ps and 305.9 ps on ``ctrl_clk``
 (``make measure-clock``). By group, from the clock port's rising edge to
 the clock pins, midway between early and late arrival, in flat timing of
-R2 with P6's netlist and parasitics in each partition instance
+R7 with P6's netlist and parasitics in each partition instance
 (``make measure-insertion``):
 
 .. list-table::
@@ -503,36 +501,36 @@ R2 with P6's netlist and parasitics in each partition instance
      - FF (ps)
    * - ``core_clk``, the top's registers without a clock gate
      - 3,415
-     - 479.5 to 567.6, mean 517.1
-     - 290.0 to 359.9, mean 308.2
+     - 530.7 to 590.7, mean 554.6
+     - 307.2 to 370.4, mean 334.2
    * - ``core_clk``, the top's registers behind its nine clock gates
      - 2,048
-     - 480.3 to 557.3; the gates' means 484.5 to 555.3
-     - 295.4 to 357.0; the gates' means 296.2 to 355.2
+     - 541.7 to 585.9; the gates' means 544.3 to 582.6
+     - 320.0 to 381.9; the gates' means 322.7 to 379.4
    * - ``core_clk``, the top's SRAM clock pins
      - 6
-     - 521.6 to 578.8, mean 550.7
-     - 315.3 to 363.8, mean 337.8
+     - 543.5 to 630.7, mean 594.4
+     - 325.5 to 400.4, mean 359.0
    * - ``core_clk``, the clock pins of ``u_part0`` to ``u_part3``, at the
        partition's two first clock buffers
      - 4 x 2
-     - means 323.1, 321.3, 340.9, 352.2; each pair within 0.7
-     - means 189.9, 179.8, 206.8, 223.4; each pair within 0.7
+     - means 325.6, 319.1, 359.3, 331.0; each pair within 0.7
+     - means 190.1, 176.7, 221.0, 216.1; each pair within 0.7
    * - ``core_clk``, the registers of ``u_part0`` to ``u_part3``
      - 4 x 2,601
-     - means 543.6, 542.2, 561.6, 572.7; each spread over 49.3 to 49.4
-     - means 321.6, 311.7, 338.5, 355.0; each spread over 38.4 to 38.5
+     - means 546.2, 539.6, 579.9, 551.5; each spread over 49.4
+     - means 321.9, 308.3, 352.7, 347.8; each spread over 38.4 to 38.5
    * - ``ctrl_clk``, registers without a clock gate
      - 146
-     - 525.9 to 548.4, mean 531.4
-     - 288.0 to 302.3, mean 291.5
+     - 551.5 to 561.1, mean 554.5
+     - 301.2 to 306.3, mean 303.6
    * - ``ctrl_clk``, registers behind the eight staging clock gates
      - 256
-     - 518.4 to 563.1; the gates' means 526.8 to 536.7
-     - 286.1 to 316.1; the gates' means 293.9 to 298.5
+     - 535.6 to 589.2; the gates' means 542.1 to 574.6
+     - 293.9 to 328.7; the gates' means 300.2 to 319.6
 
-Each partition's own tree takes 220.5 to 220.9 ps at SS and 131.7 to
-131.9 ps at FF from its clock pin to its registers' mean.
+Each partition's own tree takes 220.5 to 220.7 ps at SS and 131.6 to
+131.8 ps at FF from its clock pin to its registers' mean.
 
 The partition ``gsdf_part`` is hardened once and placed four times, so one
 set of port budgets must hold at all four places. The table gives them by
@@ -687,9 +685,14 @@ variables are ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``. In run R5
 (``top-grt`` at 4008b9b) it found the tree of 250 buffers and inverters and
 5,869 loads with no pin over its slew limit and hold at -52.7 ps (FF) on
 ``u_tile_fill/read_load[1]``'s SE pin, and added 7 delay cells, after which
-the route's estimate reads +29.8 ps at FF and +150.1 ps at SS. The final
-top's sign-off and ``make measures`` time these pins on its extraction; R5
-had not reached them when this was written.
+the route's estimate reads +29.8 ps at FF and +150.1 ps at SS. On R7's
+final top, which has that global route, the flat check finds a tree of 257
+buffers and inverters, up to 44 between the port and a load. The
+partitions' SE pins keep at least 5,436.6 ps of setup slack and 720.6 ps
+(SS) and 397.3 ps (FF) of hold, and the top's own SE pins 149.3 ps (SS)
+and 30.8 ps (FF) of hold. Behind the partitions' pins the late arrival at
+SS is 2,854.6 to 3,955.3 ps from the mean clock arrival at the partition's
+registers (``make measure-flat-shift-ss``, ``-ff``).
 
 The scan pins in func. The top's constraints hold ``scan_en`` and
 ``scan_mode`` at 0 in func. Every partition flop is a scan flop whose SE
@@ -704,24 +707,27 @@ a functional flop, and toggled in func; since P6 the stitch gates it with
 section Clocks and reset). Both pins connect straight to top ports with no
 register between, so the top's own 375 ps outside its port and the top's
 wires all lie outside the partition's pin, and the partition's 300 ps cannot
-hold: on R2 ``scan_in`` amounts to up to 618.4 ps at SS (``u_part0``).
+hold: on R7 ``scan_in`` amounts to up to 622.4 ps at SS (``u_part3``).
 ``scan_out`` is held at 0 in func and is not timed there; on T11, before the
 gate, it amounted to up to 705.6 ps. The flat slack of these paths, against
 the top's port budgets, judges them in func instead; no constraint carries
 an exception for them. In shift the top keeps 2,000 ps outside its scan
-ports, and its wires come on top before the partition's pins: on R2 the
-scan pins amount to 2,098.4 to 2,313.0 ps at SS, against a flat setup slack
-of +7,163.0 ps in shift. Their shift budget is therefore 3,000 ps.
+ports, and its wires come on top before the partition's pins: on R7 the
+scan pins amount to 2,143.2 to 2,262.4 ps at SS, against a flat setup slack
+of +5,436.6 ps in shift. Their shift budget is therefore 3,000 ps.
 
 The result outputs' minimum is -50 ps: the results must hold 50 ps after
 the partition's mean clock arrival, since the top's result stations stand
 right at the pins and may be clocked later than the partition's registers.
 On T11 the flat check needed 39.3 ps at SS (``u_part0``) and 16.5 ps at FF
-against the earlier minimum of 0, which set the -50 ps. On R2 the results
-change at most 30.2 ps before the partitions' mean clock arrival at SS
-(``u_part0``) and 15.6 ps at FF. The partition of run P6 meets the -50 ps on
-its own with 20.8 ps to spare at FF and 102.4 ps at SS, timed on its final
-netlist and extraction under its functional constraints.
+against the earlier minimum of 0, which set the -50 ps. On R7 the results
+change up to 62.9 ps before the partitions' mean clock arrival at SS
+(``u_part0``, ``part_res_tag[11]``), so they miss the -50 ps minimum: in
+30 of ``u_part0``'s 152 result ports and in 5 of ``u_part2``'s 135, down
+to -56.0 ps (``part_res_data[109]``). At FF they change at most 40.9 ps
+before it (``u_part2``) and meet it. The partition of run P6 meets the
+-50 ps on its own with 20.8 ps to spare at FF and 102.4 ps at SS, timed on
+its final netlist and extraction under its functional constraints.
 
 In shift the flat check times every register, those behind clock gates
 included. The kit's clock gate passes the rising edge by an unconditional
@@ -729,16 +735,16 @@ CLK to GCLK arc and the falling edge by one conditional on
 (ENA) + (!ENA * SE). OpenSTA disables the unconditional arc when a constant
 makes that condition true, as ``scan_mode`` at 1 does. On T11, timed with
 the kit's file as it is, 2,304 of the top's 5,862 registers and 660 of each
-partition's 2,601 then had no clock in shift. R2 was not timed that way. As
+partition's 2,601 then had no clock in shift. R7 was not timed that way. As
 the sign-off command does, the check reads a run-time copy of the kit's
 sequential Liberty without that condition. The constraints are unchanged and
 SE stays at 1, so the check confirms the reasons as before, and the func
 figures do not change. It fails when a register or SRAM of the partition
 alone or of any level of the flat design takes no clock on its active edge
 (``make measure-selftest`` stops one gate in ``u_part2`` and one in the
-top). On R2 none is left in either mode at SS or FF: 0 of the top's 5,871
+top). On R7 none is left in either mode at SS or FF: 0 of the top's 5,871
 registers and SRAMs and 0 of each partition's 2,609. In shift the worse of
-each partition's two ``scan_out`` pins lies at 2,197.2 to 2,313.0 ps at SS
+each partition's two ``scan_out`` pins lies at 2,143.2 to 2,262.4 ps at SS
 against 3,000 ps (``make measure-flat-shift-ss``).
 
 Result credits
@@ -882,13 +888,13 @@ pins are their M6 straps, east-west, 0.288 um wide at a pitch of 5.4 um:
 
 The static drop budget is 3% of the supply: 0.5% inside each partition and
 2.5% in the top grid. The sign-off run of P6 measured 0.30% (2.1 mV) in the
-partition and that of R2 1.80% (12.6 mV) in the top grid. The top's figure
+partition and that of R7 1.80% (12.6 mV) in the top grid. The top's figure
 takes both nets as ideal over all their 84 M9 pin shapes: the chip's grid
 must feed every M9 strap along its length, and the drop from the bumps to
 those straps is outside the block's budget. No bump pattern has been
 modelled (section Open items).
 
-The sign-off run of R2 estimated 335.0 mW at TT with the top bench's
+The sign-off run of R7 estimated 335.3 mW at TT with the top bench's
 activity, 308.2 mW of it in the macros: each partition counts with the
 62.53 mW of its own sign-off run (P6), and the SRAMs with what their Liberty
 views and the sign-off configuration state (8 mW a tile SRAM, 4 mW each for
@@ -921,7 +927,8 @@ chains 8 to 10 hold the top's ``core_clk`` registers and chain 11 its
 ``ctrl_clk`` registers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 The scan flops (SDFH) have only an inverted output, so a chain may invert.
 Lengths and inversions come from the scan flush of the final netlists of
-R2 and P6 (``make top-scan-flush``), which shifted every chain unchanged:
+R2 and P6 (``make top-scan-flush``), which shifted every chain unchanged.
+The scan flush of R7's final netlists passes too (Runs, section R7):
 
 .. list-table::
    :header-rows: 1
@@ -1033,33 +1040,40 @@ Clock-tree values
 Open items
 ----------
 
-From the sign-off runs of R2: none. Both levels say SIGNOFF PASS. The top
-meets setup by +15.8 ps at SS and hold by +10.0 ps at SS and +3.1 ps at FF,
-and no pin is over its slew or capacitance limit; the nearest to its slew
-limit, the partition input ``u_part2/win_data[190]``, has 88.9 ps of slew at
-SS against 100 ps.
+From the sign-off runs of R7: none. Both levels say SIGNOFF PASS. The top
+meets setup by +7.0 ps at SS and hold by +20.2 ps at SS and +5.5 ps at FF,
+and no pin is over its slew or capacitance limit. On R2 the nearest to its
+slew limit, the partition input ``u_part2/win_data[190]``, had 88.9 ps of
+slew at SS against 100 ps.
 
-From the project's own measures: none. The flat timing of R2
-(``make measures``) passes in func at SS (setup +16.2 ps, hold +10.0 ps) and
-at FF (hold +3.1 ps), and in shift at SS and FF. Every partition port that
-it judges lies within its group's budget at all four places. In func at SS
-the worst of each group, against 300 ps, is 294.0 ps on the window inputs
-(``u_part1``, ``win_data[106]``), 274.1 ps on the configuration inputs
-(``u_part3``, ``cfg_margin[1]``), 270.1 ps on the operand inputs
-(``u_part2``, ``op_pose[173]``), 267.9 ps on the result outputs
-(``u_part1``, ``part_res_data[65]``) and 254.4 ps on reset (``u_part2``).
-The result outputs change at most 30.2 ps (SS) and 15.6 ps (FF) before the
-partitions' mean clock arrival, against the -50 ps minimum. The
-``measures`` stage of R2 passes.
+From the project's own measures: the partition port budgets in func at SS
+(the row ``flat`` of ``signoff/pending``). The flat timing of R7
+(``make measures``) meets in func at SS (setup +11.1 ps, hold +20.2 ps)
+and at FF (hold +5.5 ps), and in shift at SS (setup +5,436.6 ps, hold
++20.2 ps) and FF (hold +5.5 ps). Four of its port budget checks fail in
+func at SS, so the ``measures`` stage of R7 fails:
+
+* window inputs, against 300 ps: ``u_part1/win_data[108]`` at 300.4 ps,
+  and ``u_part3/win_data[97]`` and ``win_data[99]`` at 300.4 and 300.3 ps;
+* result outputs, against the -50 ps minimum: ``u_part0`` down to
+  -62.9 ps at ``part_res_tag[11]`` (30 of 152 ports) and ``u_part2`` down
+  to -56.0 ps at ``part_res_data[109]`` (5 of 135).
+
+Every other partition port that the check judges lies within its group's
+budget at all four places. In func at SS the worst of each other group,
+against 300 ps, is 279.0 ps on the configuration inputs (``u_part1``,
+``cfg_margin[1]``), 269.9 ps on the operand inputs (``u_part3``,
+``op_valid``), 264.8 ps on reset (``u_part1``) and 248.2 ps on the result
+outputs (``u_part2``, ``part_res_data[42]``). At FF the result outputs
+change at most 40.9 ps before the partitions' mean clock arrival
+(``u_part2``), within the -50 ps minimum.
 
 For the integrator:
 
-* The views that ``runs/views.txt`` lists come from the signed-off
-  databases of R2 and P6, by release 1.1's target, and so does the bus plan
-  (Bus plan), which ``make bus-plan`` made from R2's final top. No run has
-  yet made the views of section Hand-off views from final databases.
-  R2's ``gsdf_top.lef`` is byte for byte the same as R1's, which was the
-  same as T13's.
+* The views that ``runs/views.txt`` lists come from R7's final databases
+  of both levels, by the target of section Hand-off views, and so does the
+  bus plan (Bus plan), which ``make bus-plan`` made from R7's final top.
+  R7's ``gsdf_top.lef`` has the same size and sha256 prefix as R2's.
 * The SRAM macros have no layout and one typical Liberty view each; their
   timing, power and static drop are estimates.
 * The static drop of the top grid assumes ideal supplies on every M9 pin
