@@ -7,7 +7,10 @@ top it is the stage ``top-eco`` of ``make signoff``: up to
 ``TOP_ECO_ROUNDS`` routing rounds (two), each on the last one's result, until
 one leaves no negative slack and no slew violation, then one round of
 threshold voltage swaps alone (``ECO_REPAIR=vt``, section Threshold voltage
-round), which keeps every wire; ``top-final`` then streams its database.
+round), which keeps every wire. The stage ``top-budget`` follows (section
+Budget round): threshold voltage swaps alone that bring each partition port
+within its budget as the flat check judges it; ``top-final`` then streams
+its database.
 
 ``make eco`` repairs timing on a routed database and routes
 again only the nets whose connections change. ``ECO_DESIGN`` names the
@@ -337,6 +340,68 @@ from -10.6 to -8.9 ps; 1,121 of 32,155 nets were routed again, and the route
 ended with 0 violations in 20 minutes on 4 threads. It was not run again with
 the present script.
 
+Budget round
+~~~~~~~~~~~~
+
+The budget view that the ECO times the partitions by (section Partition
+budgets) holds only the max side of the budgets, and times an input's
+setup at one slew. In run R7 the flat check (``make measures``) then found
+window inputs at up to 300.4 ps against 300 ps, where the view read 17.2 ps
+of slack on the same path (``u_part1/win_data[108]``), and result outputs of
+``u_part0`` and ``u_part2`` down to -62.9 ps against the -50 ps minimum: their
+result stations are clocked through balance chains of ``BUFx4`` cells in RVT,
+63 ps after ``u_part0``'s registers at SS. No ECO round can see the minimum.
+
+The stage ``top-budget`` (``flow/gsdf_top/top.mk``, ``flow/eco/budget.tcl``)
+runs on the ECO's result:
+
+1. The ECO's own session ``before`` (``ECO_STEP=before``, ``ECO_REPAIR=vt``)
+   extracts the database and records its wires and worst slacks.
+2. The flat check in func at SS and at FF, on that extraction and the ECO's
+   netlist, writes each port's figure, its equivalent external delay, by
+   instance, check and corner (``MEASURE_PORT_FIGURES``); a file that does
+   not end as the check writes it stops the round.
+3. The round's own session. For each judged figure, the top alone gives the
+   port a time of its own: the arrival at an input pin, the required time at
+   an output pin, each from the clock's arrival at the instance's clock pin.
+   The difference to the flat figure lies inside the partition, which a swap
+   at the top leaves alone; the buffers on the instances' own clock paths
+   are never swapped, so that their clock pins keep their arrivals. A figure
+   within ``TOP_BUDGET_MARGIN`` (3 ps) of its budget is a target. For each
+   target, the top's data cells on its worst path go one step faster or
+   slower, and then the buffers on the clock path of the register at the
+   path's other end (leaf first), so that the port gets the earlier or later
+   arrival or required time that it needs. A swap stands only if the target
+   gains, no figure within ``TOP_BUDGET_WATCH`` (20 ps) of its budget ends
+   below the margin unless it was below it before and gets no worse, and
+   neither the design's worst setup slack nor its worst hold slack falls
+   below the smaller of its value before and the ECO's margin (15 and 5 ps).
+   Up to four passes; the twins, the swap and the test for a clock cell are
+   the vt round's own procedures, read from ``flow/eco/eco.tcl``. The session
+   fails if anything but a swap to a twin of the same layout changed, or if
+   a figure stays outside its budget on its own timing.
+4. The ECO's session ``route`` with ``ECO_REPAIR=vt`` writes the database,
+   extracts it and gives the verdict: it fails if any wire changed, was
+   added or was lost, or if a corner's worst slack ends negative and worse
+   than in step 1.
+
+``top-final`` finishes the result as the flow variant ``budget``.
+
+A trial of the round on R7's ECO result (its vt round's database and
+extraction, 8 threads, outside ``make signoff``) swapped leaf and balance
+buffers of the result stations' clocks from ``_R`` to ``_L`` and from ``_L``
+to ``_SL`` (``core_clk_balance_1_46_*`` took ``u_part0/part_res_tag[11]``
+from 12.9 ps outside to 8.1 ps inside), and the last buffers before the
+partition pins of the three window inputs outside from ``_R`` to ``_L``
+(``wire11769`` took ``u_part1/win_data[108]`` from 0.5 ps outside to
+17.2 ps inside). The trial's one pass had 61 targets and 288 figures
+watched; it swapped 21 cells in 565 s and left every judged figure inside
+its budget on its own timing (least room 3.1 ps, ``u_part0/part_res_tag[0]``
+at SS), with worst setup +4.3 ps and worst hold +5.1 ps over both corners.
+Four of the swaps tried were refused, one for a watched figure and three
+for hold at FF. The stage's results in a ``make signoff`` run are in the
+run record.
+
 Self-test
 ~~~~~~~~~
 
@@ -357,3 +422,9 @@ swap has not been seen to fire. ``ECO_ALLOW_WORSE`` let
 round 1 through in runs R1 (-30.8 to -41.4 ps at SS, +4.1 to -0.7 ps at FF)
 and R2 (-40.4 to -40.8 ps, +4.1 to -3.4 ps), and the later rounds repaired
 both.
+
+The budget round's exit for a figures file that does not end as the flat
+check writes it fired on a copy of R7's SS figures cut to its first 100
+lines (outside the repository, 2 threads): ``budget round: ... is
+incomplete``. Its exits for an unparsed line, for a change other than a swap
+and for a figure left outside its budget have not been seen to fire.

@@ -60,9 +60,14 @@ Order
    * - ``top-eco``
      - stage
      - the timing ECO on the routed top (ECO stage)
+   * - ``top-budget``
+     - stage
+     - threshold voltage swaps alone on the ECO's result that bring each
+       partition port within its budget as the flat check judges it (ECO
+       stage, section Budget round)
    * - ``top-final``
      - stage
-     - fill, final report and GDS of the ECO's database
+     - fill, final report and GDS of the budget round's database
    * - ``top-report``, ``top-images``, ``signoff-top``, ``gatesim-figures``
      - checks
      - the final top's timing excerpt and pictures, its whole sign-off run
@@ -119,6 +124,7 @@ A stage's hash covers:
   and ``TOP_ORFS`` hold the ORFS command with its thread count, the
   ``DONT_USE_CELLS`` list, the work folder and the partition's views;
   ``top-abstract`` has its own; ``top-eco`` has every ``ECO_*`` and
+  ``TOP_ECO_*`` variable, ``top-budget`` every ``TOP_BUDGET_*`` and
   ``TOP_ECO_*`` variable;
 * the ORFS installation: the content of ``$FLOW_HOME/Makefile``, of
   ``scripts/``, ``util/`` and ``platforms/asap7/``, and of the ``openroad``,
@@ -171,6 +177,10 @@ A stage's hash covers:
        ``flow/measure/partition_budgets.tsv`` and the budget view's scripts
        (``flow/measure/budget_view.tcl``, ``common.tcl``, ``budgets.tcl``,
        ``flat_load.tcl``, ``annotation.tcl``)
+   * - ``top-budget``
+     - ``flow/eco/budget.tcl``, ``eco.tcl``, ``flow/measure/flat_timing.tcl``,
+       ``constraints/gsdf_part_func.sdc``, ``flow/measure/partition_budgets.tsv``
+       and the budget view's scripts, as ``top-eco``
    * - ``top-final``
      - ``flow/gsdf_top/pre_final_report.tcl`` (and ``mesh.tcl``)
 
@@ -180,7 +190,9 @@ in which they are made (for the floorplan ``2_1_floorplan.odb`` and
 ``2_4_floorplan_pdn.odb``, ``2_floorplan.odb`` and ``2_floorplan.sdc``; for
 the finish also ``logs/.../6_report.log``). For ``top-abstract`` they are the
 eight views in ``build/gsdf_top/abstract``, for ``top-eco`` the ECO's
-database and netlist in ``build/eco/gsdf_top``, and for ``top-final`` the
+database and netlist in ``build/gsdf_top/eco``, for ``top-budget`` the
+round's database and netlist in ``build/gsdf_top/budget``, and for
+``top-final`` the
 files that ``build/gsdf_top/final.odb``, ``.gds``, ``.v`` and ``.spef`` link
 to.
 

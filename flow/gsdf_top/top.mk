@@ -39,7 +39,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
   TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
   $(if $(TOP_RTL_FILES),TOP_RTL_FILES='$(TOP_RTL_FILES)')
 
-.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-report top-images top-early top-clean top-congestion
+.PHONY: top-standin top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-budget top-final top-report top-images top-early top-clean top-congestion
 
 # stand-in views from the partition's ports
 top-standin: $(TOP_STANDIN_DIR)/gsdf_part.lef
@@ -158,21 +158,63 @@ top-eco: top-route
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_OUT)/eco.odb $(TOP_ECO_RESULTS)/5_route.odb
 
-top-final: top-eco
-	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
-	ln -sf $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
-	ln -sf $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
-	ln -sf $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
-	ln -sf $(TOP_ECO_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+# The budget round (flow/eco/budget.tcl): threshold voltage swaps alone on the ECO's result that
+# bring each partition port within its budget as the flat check judges it (make measures). The
+# ECO's view holds only the max side of the budgets, at one input slew, and on run R7 the flat
+# check found window inputs at up to 300.4 ps against 300 ps and result outputs down to -62.9 ps
+# against -50 ps. The ECO's own sessions (flow/eco/eco.tcl, as for its vt round) extract the
+# database before the swaps, and after them check that no wire changed, extract it again and
+# judge it; the flat check, in func at SS and FF on the first extraction, gives each port's figure
+# (MEASURE_PORT_FIGURES). The margin keeps each figure that far inside its budget on the round's
+# own timing; the watch is how close to its budget a figure must be for a swap to be judged by it
+TOP_BUDGET_OUT ?= $(TOP_BUILD)/budget
+TOP_BUDGET_RESULTS = $(TOP_BUILD)/results/asap7/gsdf_top/budget
+TOP_BUDGET_MARGIN ?= 3
+TOP_BUDGET_WATCH ?= 20
+TOP_BUDGET_SDC = $(TOP_REPO)/constraints/gsdf_top_func.sdc
+TOP_BUDGET_SESSION = timeout 7200 $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_BUDGET_OUT)/orfs NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_REPO=$(TOP_REPO) TOP_PART_LEF=$(TOP_ABSTRACT_DIR)/gsdf_part.lef \
+  TOP_PART_SLOW_LIB=$(TOP_ECO_BUDGET_VIEW) TOP_PART_FAST_LIB=$(TOP_ABSTRACT_DIR)/gsdf_part_fast.lib
+TOP_BUDGET_ECO = $(TOP_BUDGET_SESSION) ECO_ODB=$(TOP_ECO_OUT)/eco.odb ECO_SDC=$(TOP_BUDGET_SDC) \
+  ECO_OUT=$(TOP_BUDGET_OUT) ECO_REPAIR=vt ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_ROUTE_PASSES=0 \
+  ECO_BASELINE= ECO_ALLOW_WORSE=0 RUN_SCRIPT=$(TOP_REPO)/flow/eco/eco.tcl
+top-budget: top-eco
+	rm -rf $(TOP_BUDGET_OUT) $(TOP_BUDGET_RESULTS)
+	mkdir -p $(TOP_BUDGET_OUT)
+	$(TOP_BUDGET_ECO) ECO_STEP=before run RUN_LOG_NAME_STEM=eco_before
+	for corner in ss ff; do \
+	  MEASURE_PORT_FIGURES=$(TOP_BUDGET_OUT)/figures-$$corner.tsv $(MAKE) --no-print-directory -C $(TOP_REPO) \
+	    measure-flat-func-$$corner MEASURE_RESULTS=$(TOP_BUDGET_OUT) MEASURE_TOP_NETLIST=$(TOP_ECO_OUT)/eco.v \
+	    MEASURE_TOP_SPEF=$(TOP_BUDGET_OUT)/eco_before.spef > $(TOP_BUDGET_OUT)/flat-func-$$corner.log 2>&1 & \
+	done; wait
+	$(TOP_BUDGET_SESSION) BUDGET_ODB=$(TOP_ECO_OUT)/eco.odb BUDGET_SPEF=$(TOP_BUDGET_OUT)/eco_before.spef \
+	  BUDGET_SDC=$(TOP_BUDGET_SDC) BUDGET_OUT=$(TOP_BUDGET_OUT) \
+	  BUDGET_FIGURES='ss $(TOP_BUDGET_OUT)/figures-ss.tsv ff $(TOP_BUDGET_OUT)/figures-ff.tsv' \
+	  BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) BUDGET_WATCH=$(TOP_BUDGET_WATCH) \
+	  BUDGET_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) BUDGET_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=$(TOP_REPO)/flow/eco/budget.tcl RUN_LOG_NAME_STEM=budget
+	$(TOP_BUDGET_ECO) ECO_STEP=route run RUN_LOG_NAME_STEM=eco_route
+	mkdir -p $(TOP_BUDGET_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUDGET_RESULTS)/5_route.sdc
+	cp $(TOP_BUDGET_OUT)/eco.odb $(TOP_BUDGET_RESULTS)/5_route.odb
+
+top-final: top-budget
+	$(TOP_ORFS) FLOW_VARIANT=budget do-finish do-gds
+	ln -sf $(TOP_BUDGET_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sf $(TOP_BUDGET_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	ln -sf $(TOP_BUDGET_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	ln -sf $(TOP_BUDGET_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
 
 # timing excerpt of a stage in runs/, e.g. make top-report TOP_STAGE=5_route
 TOP_STAGE ?= 3_place
 TOP_STAGE_VIEWS = 3_place:placed:placement 4_cts:cts:placement 5_1_grt:grt:global_route \
   5_route:routed:extraction 6_final:final:extraction
 TOP_STAGE_VIEW = $(subst :, ,$(filter $(TOP_STAGE):%,$(TOP_STAGE_VIEWS)))
-# the final stage runs in the flow variant eco (top-final); TOP_FINAL_VARIANT and TOP_FINAL_ODB
+# the final stage runs in the flow variant budget (top-final); TOP_FINAL_VARIANT and TOP_FINAL_ODB
 # name the final that is reported
-TOP_FINAL_VARIANT ?= eco
+TOP_FINAL_VARIANT ?= budget
 TOP_FINAL_ODB ?= $(TOP_BUILD)/final.odb
 TOP_STAGE_VARIANT = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_FINAL_VARIANT),base)
 top-report:

@@ -369,6 +369,16 @@ proc judge_partition {partition times} {
       dict set figures $port $check $delay
     }
   }
+  # every port's figures, for the top's budget round (flow/eco/budget.tcl), when asked for
+  if {$::port_figures ne ""} {
+    dict for {port values} $figures {
+      set group [dict get $::group_table [dict get $::group_of $port]]
+      set judged [expr {[dict get $group $::mode judged] eq "yes" ? "judged" : "not"}]
+      dict for {check delay} $values {
+        puts $::port_figures [join [list $partition $port $check [format %.3f $delay] [dict get $group $::mode $check] $judged] \t]
+      }
+    }
+  }
 
   foreach group $::budgets {
     set group_name [dict get $group name]
@@ -506,7 +516,17 @@ measure "flat timing $mode $corner" {
   # or earlier (outputs) the flat design needs it than the partition alone, worst port of each group
   say "\npartition port budgets in $mode: equivalent external delay in ps from the mean clock arrival at\
     each instance's registers, worst port of each group, and the ports outside the group's budget"
+  set ::port_figures ""
+  if {[info exists ::env(MEASURE_PORT_FIGURES)] && $::env(MEASURE_PORT_FIGURES) ne ""} {
+    set ::port_figures [open $::env(MEASURE_PORT_FIGURES) w]
+    puts $::port_figures "# [file tail $::script]: each port's equivalent external delay in ps, mode $mode, corner $corner\n#\
+      instance, port, check, figure, budget, judged or not"
+  }
   foreach partition $partitions {
     judge_partition $partition [port_times $partition $checks]
+  }
+  if {$::port_figures ne ""} {
+    puts $::port_figures "# complete"
+    close $::port_figures
   }
 }

@@ -4,7 +4,7 @@ SCAN_FOLDER = $(abspath $(SCAN_WORK))
 SCAN_PART_NETLIST ?= $(firstword $(wildcard $(CURDIR)/build/gsdf_part/final.v \
   $(CURDIR)/build/gsdf_part/results/asap7/gsdf_part/base/6_final.v) $(CURDIR)/build/gsdf_part/final.v)
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CURDIR)/build/gsdf_top/final.v \
-  $(CURDIR)/build/gsdf_top/results/asap7/gsdf_top/eco/6_final.v) $(CURDIR)/build/gsdf_top/final.v)
+  $(CURDIR)/build/gsdf_top/results/asap7/gsdf_top/budget/6_final.v) $(CURDIR)/build/gsdf_top/final.v)
 SCAN_PART_RUN ?= part
 SCAN_TOP_RUN ?= top
 SCAN_THREADS ?= 2

@@ -90,8 +90,18 @@ STAGES = [
      "programs": PROGRAMS + ["sta"], "outputs": ["{TOP_ECO_OUT}/eco.odb", "{TOP_ECO_OUT}/eco.v",
                                        "{TOP_ECO_RESULTS}/5_route.sdc", "{TOP_ECO_RESULTS}/5_route.odb"]},
 
+    # the budget round on the ECO's result (flow/eco/budget.tcl), with the ECO's own sessions before
+    # and after it and the flat check's port figures, whose database the final stage finishes
+    {"name": "top-budget", "run": ["top-budget"], "follows": "top-eco",
+     "inputs": TOP + ["flow/eco/budget.tcl", "flow/eco/eco.tcl", "flow/measure/flat_timing.tcl",
+                      "constraints/gsdf_part_func.sdc", "flow/measure/partition_budgets.tsv"] + BUDGET_VIEW,
+     "rules": ["flow/gsdf_top/top.mk top-budget", "flow/measure/measure.mk $(MEASURE_FLAT_SESSIONS)"],
+     "variables": ["TOP_ORFS", "TOP_BUDGET_*", "TOP_ECO_*"] + BUDGET_VIEW_VARIABLES,
+     "programs": PROGRAMS + ["sta"], "outputs": ["{TOP_BUDGET_OUT}/eco.odb", "{TOP_BUDGET_OUT}/eco.v",
+                                       "{TOP_BUDGET_RESULTS}/5_route.sdc", "{TOP_BUDGET_RESULTS}/5_route.odb"]},
+
     # the final views by the links that top-final makes, whichever flow variant holds them
-    {"name": "top-final", "run": ["top-final"], "follows": "top-eco",
+    {"name": "top-final", "run": ["top-final"], "follows": "top-budget",
      "inputs": TOP + ["flow/gsdf_top/pre_final_report.tcl"],
      "rules": ["flow/gsdf_top/top.mk top-final"], "variables": ["TOP_ORFS", "TOP_BUILD", "TOP_PART_GDS"],
      "programs": PROGRAMS,
