@@ -121,20 +121,19 @@ report does not exist yet or has not passed.
      - budgets count from the mean clock arrival at the port registers; the
        port registers are kept within the allowed spread
      - signoff timing at each level; flat timing run
-     - open on run R7, the layout of the present RTL; it was closed on run
-       R2, release 1.1. Partition: port registers within 28.2 ps of their
-       mean arrival against 46.9 ps (run P6, sign-off check ``clocks``);
-       top: within 34.9 ps at SS (run R7). Across the levels each
-       partition's registers lie -16.8 to +23.4 ps after the top's mean at
-       SS (run R7, ``make measure-clock``). The flat budget check of R7
-       (``make measure-flat``), by port group and mode (Integration notes,
-       section Port budgets and insertion delay), passes in shift and at FF
-       and fails in func at SS: window inputs reach 300.4 ps against 300 ps
-       (3 ports), and the result outputs of ``u_part0`` and ``u_part2`` fall
-       to -62.9 and -56.0 ps against their -50 ps minimum (35 ports), where
-       the result stations in ``u_reduce`` are clocked late through a
-       balance chain. On R2 every judged port was within its budget (window
-       inputs 294.0 ps at worst). In R1, before the top's ECO stage timed the
+     - closed on run R8, the layout of the present RTL. Partition: port
+       registers within 28.2 ps of their mean arrival against 46.9 ps (run
+       P6, sign-off check ``clocks``); top: within 34.9 ps at SS (run R8).
+       Across the levels each partition's registers lie -16.4 to +23.8 ps
+       after the top's mean at SS (run R8, ``make measure-clock``). The flat
+       budget check of R8 (``make measure-flat``), by port group and mode
+       (Integration notes, section Port budgets and insertion delay), passes
+       in both modes at SS and FF: window inputs reach 296.3 ps against
+       300 ps, and the result outputs' minimum -47.1 ps against -50 ps. On R7
+       it had failed in func at SS (window inputs 300.4 ps, result outputs
+       -62.9 ps), since the ECO's budget view holds only the max side of the
+       budgets; the budget round (ECO stage, section Budget round) now
+       follows the ECO. In R1, before the top's ECO stage timed the
        partitions by their budgets (ECO stage, section Partition budgets),
        23 ports lay over 300 ps, up to 331.5 ps
    * - SR-1

@@ -399,8 +399,13 @@ watched; it swapped 21 cells in 565 s and left every judged figure inside
 its budget on its own timing (least room 3.1 ps, ``u_part0/part_res_tag[0]``
 at SS), with worst setup +4.3 ps and worst hold +5.1 ps over both corners.
 Four of the swaps tried were refused, one for a watched figure and three
-for hold at FF. The stage's results in a ``make signoff`` run are in the
-run record.
+for hold at FF. In run R8 (``make signoff`` of fe77a6c, run record,
+section "R8") the stage gave the same swaps and figures in 22.8 min; the
+ECO's session ``route`` routed no net again and read setup +4.3 ps at SS and
+hold +5.1 ps at FF. On the final top the flat check passes with every
+judged port within its budget (window inputs up to 296.3 ps, result
+outputs' minimum down to -47.1 ps), and the top's sign-off reads setup
++5.4 ps at SS and hold +5.1 ps at FF.
 
 Self-test
 ~~~~~~~~~

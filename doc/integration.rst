@@ -6,30 +6,32 @@ kinematics unit (west), the optimizer (east) and the memory fabric (north).
 Ports and registers are specified in the Graftonite-SDF interface; formats,
 latencies, floorplan, clocks and test in the Graftonite-SDF specification.
 
-Every figure below comes from the final databases of run R7 (top) and run
-P6 (partition), described in the run record (Runs, sections P6, R5 and
-"R7: make signoff of b80bd53, two routing rounds and a threshold voltage
-round"), unless its paragraph names another source. P6 is the partition
-that ``make signoff`` built on a clean clone of commit 3fc259b. R7 is one
-``make signoff`` run of commit b80bd53, the present RTL, in the clone and
-build folder of runs R5 and R6. Its stages up to the top's detailed route
-were skipped by their stamps: R5 built them, the partition's at a6d6f3d
-with P6's figures and the top's at 4008b9b. Its ECO stage ran two routing
-rounds from the routed top and then one round of threshold voltage swaps
-alone, which swapped 141 cells and routed no net again; it timed the
-partitions by their budget view (ECO stage, section Partition budgets).
-Its final stage made a new final top. R7 then ran the whole sign-off run of
-each level and the project's own checks. The partition's sign-off run says
-SIGNOFF PASS, as it did in P6. The top's says SIGNOFF PASS with 29 checks
-passing: setup passes by +7.0 ps at SS and hold by +5.5 ps at FF. Of the
-run's 38 entries 13 were skipped as unchanged and 24 passed. The entry
-``measures`` fails on four port budget checks of the flat timing, so
-``make signoff`` ends with an error; section Open items lists what is
-still open. The views were made by ``make views`` in R7 from the final
+Every figure below comes from the final databases of run R8 (top) and run
+P6 (partition), unless its paragraph names another source. P6 is the
+partition that ``make signoff`` built on a clean clone of commit 3fc259b
+(Runs, section P6). R8 is one ``make signoff`` run of commit fe77a6c, the
+present RTL, in the clone and build folder of runs R5 to R7. Its stages up
+to the top's ECO stage were skipped by their stamps. R5 built those up to
+the top's detailed route, the partition's at a6d6f3d with P6's figures and
+the top's at 4008b9b (Runs, section R5). R7 built the ECO stage at b80bd53
+(Runs, section "R7: make signoff of b80bd53, two routing rounds and a
+threshold voltage round"): two routing rounds from the routed top and then
+one round of threshold voltage swaps alone, which swapped 141 cells and
+routed no net again; it timed the partitions by their budget view (ECO
+stage, section Partition budgets). The stage ``top-budget`` follows the
+ECO stage (ECO stage, section Budget round). In R8 it swapped 21 cells of
+the ECO's result to another threshold voltage and changed no wire, so that
+every partition port that the flat check judges lies within its budget.
+R8's final stage made a new final top from that database. R8 then ran the whole
+sign-off run of each level and the project's own checks. The partition's
+sign-off run says SIGNOFF PASS, as it did in P6. The top's says SIGNOFF PASS
+with 29 checks passing: setup passes by +5.4 ps at SS and hold by +5.1 ps at
+FF. Of the run's 39 entries 14 were skipped as unchanged and 25 passed;
+none failed. The views were made by ``make views`` in R8 from the final
 databases of both levels, and ``runs/views.txt`` lists them. The pin tables
 are those that ``make views-pins`` gives on the abstracts ``gsdf_top.lef``
 and ``gsdf_part.lef`` of run R2 (``make signoff`` of 5491557, release 1.1);
-R7's two abstracts have the same sizes and sha256 prefixes
+R8's two abstracts have the same sizes and sha256 prefixes
 (``runs/views.txt``).
 
 Hand-off views
@@ -50,7 +52,9 @@ clock arrivals of its own session (section Timing views). It writes no
 record if a view is missing or empty. The top's inputs are its final
 databases, ``build/gsdf_top/final.odb``, ``.gds``, ``.v`` and ``.spef``,
 which the stage ``top-final`` links to the final files of the flow variant
-``eco``; the partition's are ``build/gsdf_part/final.*`` and its abstract in
+``budget``, the result of the stage ``top-budget`` that follows the ECO
+stage (ECO stage, section Budget round); the partition's are
+``build/gsdf_part/final.*`` and its abstract in
 ``build/gsdf_top/abstract/``. ``VIEWS_TOP_DIR`` and ``VIEWS_PART_DIR`` (by
 default ``build/gsdf_top`` and ``build/gsdf_part``) name the folders, so
 the views can be built from another run's final databases, and
@@ -59,7 +63,7 @@ file can also be named on its own (``VIEWS_TOP_ODB``, ``VIEWS_TOP_SPEF``
 and so on). Every session runs on at most 4 threads (``VIEWS_THREADS``).
 ``make views-selftest`` shows each of these checks fail on a bad input.
 
-``runs/views.txt`` lists the views below, which R7 made by this target
+``runs/views.txt`` lists the views below, which R8 made by this target
 from the final databases of both levels.
 
 .. list-table::
@@ -395,7 +399,7 @@ so that every rising edge of ``ctrl_clk`` coincides with one of
 ``core_clk``. The block has no synchronizers between the two and times every
 path between them as a synchronous path. Inside the block the ``ctrl_clk``
 registers are levelled to the ``core_clk`` registers: in the flat measure of
-R7 at SS their mean arrival is 554.3 ps against 556.4 ps
+R8 at SS their mean arrival is 554.3 ps against 556.1 ps
 (``runs/measures/clock-ss.txt``). The constraints give both clock ports an
 ideal edge at time 0, so any skew between the two pins at the boundary, and
 any jitter, comes out of the 28 ps setup and 10 ps hold uncertainty of the
@@ -483,12 +487,12 @@ Port budgets and insertion delay
 Every port budget counts from the mean clock arrival at the block's own port
 registers. The clock insertion delay from the ``core_clk`` pin to those
 registers is therefore not part of a budget, and the integrator must balance
-the chip's clock to it. In R7 the mean arrival that the budgets count from,
-the mean over the top's registers, is 556.4 ps at SS and 337.1 ps at FF on
+the chip's clock to it. In R8 the mean arrival that the budgets count from,
+the mean over the top's registers, is 556.1 ps at SS and 336.9 ps at FF on
 ``core_clk``, and 554.3 ps and 305.9 ps on ``ctrl_clk``
 (``make measure-clock``). By group, from the clock port's rising edge to
 the clock pins, midway between early and late arrival, in flat timing of
-R7 with P6's netlist and parasitics in each partition instance
+R8 with P6's netlist and parasitics in each partition instance
 (``make measure-insertion``):
 
 .. list-table::
@@ -501,8 +505,8 @@ R7 with P6's netlist and parasitics in each partition instance
      - FF (ps)
    * - ``core_clk``, the top's registers without a clock gate
      - 3,415
-     - 530.7 to 590.7, mean 554.6
-     - 307.2 to 370.4, mean 334.2
+     - 530.7 to 587.1, mean 554.0
+     - 307.2 to 369.8, mean 334.0
    * - ``core_clk``, the top's registers behind its nine clock gates
      - 2,048
      - 541.7 to 585.9; the gates' means 544.3 to 582.6
@@ -685,13 +689,13 @@ variables are ``SCAN_ENABLE_*`` in ``flow/gsdf_top/config.mk``. In run R5
 (``top-grt`` at 4008b9b) it found the tree of 250 buffers and inverters and
 5,869 loads with no pin over its slew limit and hold at -52.7 ps (FF) on
 ``u_tile_fill/read_load[1]``'s SE pin, and added 7 delay cells, after which
-the route's estimate reads +29.8 ps at FF and +150.1 ps at SS. On R7's
+the route's estimate reads +29.8 ps at FF and +150.1 ps at SS. On R8's
 final top, which has that global route, the flat check finds a tree of 257
 buffers and inverters, up to 44 between the port and a load. The
-partitions' SE pins keep at least 5,436.6 ps of setup slack and 720.6 ps
-(SS) and 397.3 ps (FF) of hold, and the top's own SE pins 149.3 ps (SS)
+partitions' SE pins keep at least 5,435.0 ps of setup slack and 717.6 ps
+(SS) and 397.3 ps (FF) of hold, and the top's own SE pins 146.3 ps (SS)
 and 30.8 ps (FF) of hold. Behind the partitions' pins the late arrival at
-SS is 2,854.6 to 3,955.3 ps from the mean clock arrival at the partition's
+SS is 2,856.3 to 3,956.9 ps from the mean clock arrival at the partition's
 registers (``make measure-flat-shift-ss``, ``-ff``).
 
 The scan pins in func. The top's constraints hold ``scan_en`` and
@@ -707,27 +711,26 @@ a functional flop, and toggled in func; since P6 the stitch gates it with
 section Clocks and reset). Both pins connect straight to top ports with no
 register between, so the top's own 375 ps outside its port and the top's
 wires all lie outside the partition's pin, and the partition's 300 ps cannot
-hold: on R7 ``scan_in`` amounts to up to 622.4 ps at SS (``u_part3``).
+hold: on R8 ``scan_in`` amounts to up to 624.1 ps at SS (``u_part3``).
 ``scan_out`` is held at 0 in func and is not timed there; on T11, before the
 gate, it amounted to up to 705.6 ps. The flat slack of these paths, against
 the top's port budgets, judges them in func instead; no constraint carries
 an exception for them. In shift the top keeps 2,000 ps outside its scan
-ports, and its wires come on top before the partition's pins: on R7 the
-scan pins amount to 2,143.2 to 2,262.4 ps at SS, against a flat setup slack
-of +5,436.6 ps in shift. Their shift budget is therefore 3,000 ps.
+ports, and its wires come on top before the partition's pins: on R8 the
+scan pins amount to 2,141.5 to 2,260.7 ps at SS, against a flat setup slack
+of +5,435.0 ps in shift. Their shift budget is therefore 3,000 ps.
 
 The result outputs' minimum is -50 ps: the results must hold 50 ps after
 the partition's mean clock arrival, since the top's result stations stand
 right at the pins and may be clocked later than the partition's registers.
 On T11 the flat check needed 39.3 ps at SS (``u_part0``) and 16.5 ps at FF
-against the earlier minimum of 0, which set the -50 ps. On R7 the results
-change up to 62.9 ps before the partitions' mean clock arrival at SS
-(``u_part0``, ``part_res_tag[11]``), so they miss the -50 ps minimum: in
-30 of ``u_part0``'s 152 result ports and in 5 of ``u_part2``'s 135, down
-to -56.0 ps (``part_res_data[109]``). At FF they change at most 40.9 ps
-before it (``u_part2``) and meet it. The partition of run P6 meets the
--50 ps on its own with 20.8 ps to spare at FF and 102.4 ps at SS, timed on
-its final netlist and extraction under its functional constraints.
+against the earlier minimum of 0, which set the -50 ps. On R8 the results
+change at most 47.1 ps before the partitions' mean clock arrival at SS
+(``u_part0``, ``part_res_tag[0]``) and 38.1 ps at FF (``u_part2``,
+``part_res_data[109]``), so every result port that the check judges meets
+the -50 ps minimum. The partition of run P6 meets the -50 ps on its own
+with 20.8 ps to spare at FF and 102.4 ps at SS, timed on its final netlist
+and extraction under its functional constraints.
 
 In shift the flat check times every register, those behind clock gates
 included. The kit's clock gate passes the rising edge by an unconditional
@@ -735,16 +738,16 @@ CLK to GCLK arc and the falling edge by one conditional on
 (ENA) + (!ENA * SE). OpenSTA disables the unconditional arc when a constant
 makes that condition true, as ``scan_mode`` at 1 does. On T11, timed with
 the kit's file as it is, 2,304 of the top's 5,862 registers and 660 of each
-partition's 2,601 then had no clock in shift. R7 was not timed that way. As
+partition's 2,601 then had no clock in shift. R8 was not timed that way. As
 the sign-off command does, the check reads a run-time copy of the kit's
 sequential Liberty without that condition. The constraints are unchanged and
 SE stays at 1, so the check confirms the reasons as before, and the func
 figures do not change. It fails when a register or SRAM of the partition
 alone or of any level of the flat design takes no clock on its active edge
 (``make measure-selftest`` stops one gate in ``u_part2`` and one in the
-top). On R7 none is left in either mode at SS or FF: 0 of the top's 5,871
+top). On R8 none is left in either mode at SS or FF: 0 of the top's 5,871
 registers and SRAMs and 0 of each partition's 2,609. In shift the worse of
-each partition's two ``scan_out`` pins lies at 2,143.2 to 2,262.4 ps at SS
+each partition's two ``scan_out`` pins lies at 2,141.5 to 2,260.7 ps at SS
 against 3,000 ps (``make measure-flat-shift-ss``).
 
 Result credits
@@ -888,13 +891,13 @@ pins are their M6 straps, east-west, 0.288 um wide at a pitch of 5.4 um:
 
 The static drop budget is 3% of the supply: 0.5% inside each partition and
 2.5% in the top grid. The sign-off run of P6 measured 0.30% (2.1 mV) in the
-partition and that of R7 1.80% (12.6 mV) in the top grid. The top's figure
+partition and that of R8 1.80% (12.6 mV) in the top grid. The top's figure
 takes both nets as ideal over all their 84 M9 pin shapes: the chip's grid
 must feed every M9 strap along its length, and the drop from the bumps to
 those straps is outside the block's budget. No bump pattern has been
 modelled (section Open items).
 
-The sign-off run of R7 estimated 335.3 mW at TT with the top bench's
+The sign-off run of R8 estimated 335.3 mW at TT with the top bench's
 activity, 308.2 mW of it in the macros: each partition counts with the
 62.53 mW of its own sign-off run (P6), and the SRAMs with what their Liberty
 views and the sign-off configuration state (8 mW a tile SRAM, 4 mW each for
@@ -928,7 +931,8 @@ chains 8 to 10 hold the top's ``core_clk`` registers and chain 11 its
 The scan flops (SDFH) have only an inverted output, so a chain may invert.
 Lengths and inversions come from the scan flush of the final netlists of
 R2 and P6 (``make top-scan-flush``), which shifted every chain unchanged.
-The scan flush of R7's final netlists passes too (Runs, section R7):
+The scan flush of R8's final netlists passes too (its stages
+``part-scan-flush`` and ``top-scan-flush``):
 
 .. list-table::
    :header-rows: 1
@@ -1040,40 +1044,32 @@ Clock-tree values
 Open items
 ----------
 
-From the sign-off runs of R7: none. Both levels say SIGNOFF PASS. The top
-meets setup by +7.0 ps at SS and hold by +20.2 ps at SS and +5.5 ps at FF,
+From the sign-off runs of R8: none. Both levels say SIGNOFF PASS. The top
+meets setup by +5.4 ps at SS and hold by +16.8 ps at SS and +5.1 ps at FF,
 and no pin is over its slew or capacitance limit. On R2 the nearest to its
 slew limit, the partition input ``u_part2/win_data[190]``, had 88.9 ps of
 slew at SS against 100 ps.
 
-From the project's own measures: the partition port budgets in func at SS
-(the row ``flat`` of ``signoff/pending``). The flat timing of R7
-(``make measures``) meets in func at SS (setup +11.1 ps, hold +20.2 ps)
-and at FF (hold +5.5 ps), and in shift at SS (setup +5,436.6 ps, hold
-+20.2 ps) and FF (hold +5.5 ps). Four of its port budget checks fail in
-func at SS, so the ``measures`` stage of R7 fails:
-
-* window inputs, against 300 ps: ``u_part1/win_data[108]`` at 300.4 ps,
-  and ``u_part3/win_data[97]`` and ``win_data[99]`` at 300.4 and 300.3 ps;
-* result outputs, against the -50 ps minimum: ``u_part0`` down to
-  -62.9 ps at ``part_res_tag[11]`` (30 of 152 ports) and ``u_part2`` down
-  to -56.0 ps at ``part_res_data[109]`` (5 of 135).
-
-Every other partition port that the check judges lies within its group's
-budget at all four places. In func at SS the worst of each other group,
-against 300 ps, is 279.0 ps on the configuration inputs (``u_part1``,
-``cfg_margin[1]``), 269.9 ps on the operand inputs (``u_part3``,
-``op_valid``), 264.8 ps on reset (``u_part1``) and 248.2 ps on the result
-outputs (``u_part2``, ``part_res_data[42]``). At FF the result outputs
-change at most 40.9 ps before the partitions' mean clock arrival
-(``u_part2``), within the -50 ps minimum.
+From the project's own measures: none. The flat timing of R8
+(``make measures``) meets in func at SS (setup +11.1 ps, hold +16.8 ps)
+and at FF (hold +5.1 ps), and in shift at SS (setup +5,435.0 ps, hold
++16.8 ps) and FF (hold +5.1 ps). Every partition port that the check
+judges lies within its group's budget at all four places. In func at SS the
+worst of each group, against 300 ps, is 296.3 ps on the window inputs
+(``u_part1``, ``win_data[110]``), 279.0 ps on the configuration inputs
+(``u_part1``, ``cfg_margin[1]``), 269.9 ps on the operand inputs
+(``u_part3``, ``op_valid``), 264.8 ps on reset (``u_part1``) and 248.2 ps
+on the result outputs (``u_part2``, ``part_res_data[42]``). Against the
+-50 ps minimum the result outputs change at most 47.1 ps before the
+partitions' mean clock arrival at SS (``u_part0``) and 38.1 ps at FF
+(``u_part2``).
 
 For the integrator:
 
-* The views that ``runs/views.txt`` lists come from R7's final databases
+* The views that ``runs/views.txt`` lists come from R8's final databases
   of both levels, by the target of section Hand-off views, and so does the
-  bus plan (Bus plan), which ``make bus-plan`` made from R7's final top.
-  R7's ``gsdf_top.lef`` has the same size and sha256 prefix as R2's.
+  bus plan (Bus plan), which ``make bus-plan`` made from R8's final top.
+  R8's ``gsdf_top.lef`` has the same size and sha256 prefix as R2's.
 * The SRAM macros have no layout and one typical Liberty view each; their
   timing, power and static drop are estimates.
 * The static drop of the top grid assumes ideal supplies on every M9 pin

@@ -20,10 +20,10 @@ gsdf_top,core_area_um2,128534
 gsdf_top,die_area_um2,130131
 gsdf_top,excepted_endpoints,0
 gsdf_top,exceptions,3
-gsdf_top,hold_slack_ns,0.0055
+gsdf_top,hold_slack_ns,0.005117
 gsdf_top,period_ns,0.938
-gsdf_top,power_mw,335.292
-gsdf_top,setup_slack_ns,0.007012
+gsdf_top,power_mw,335.315
+gsdf_top,setup_slack_ns,0.005363
 gsdf_top,synth_cells,19637
 gsdf_top,timed_endpoints,37723
 gsdf_top,wire_length_um,1.01654e+06

@@ -12,61 +12,57 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
-The present RTL is laid out and signed off by `signoff` at both levels:
-run R7, one `make signoff` of commit b80bd53 in the clone and build folder
-of runs R5 and R6, says SIGNOFF PASS for `gsdf_part` and for `gsdf_top`,
-and so does `signoff run signoff/NAME.toml --release` at each level. The
-present RTL differs from release 1.1 in one change (commit 4008b9b): a
-LINK_COUNT write while ENABLE is 1 is refused with SLVERR, since a count
+The present RTL is laid out and signed off: run R8, one `make signoff` of
+commit fe77a6c in the clone and build folder of runs R5 to R7, passes all
+39 of its entries. `signoff` says SIGNOFF PASS for `gsdf_part` and for
+`gsdf_top`, and so does `signoff run signoff/NAME.toml --release` at each
+level, and every check of the project's own passes on R8's final databases,
+the flat check of the partition budgets included. R8 is release 1.2, the
+layout of the present RTL. The present RTL differs from release 1.1 (run
+R2 of commit 5491557, recorded at 6a61d66) in one change (commit 4008b9b):
+a LINK_COUNT write while ENABLE is 1 is refused with SLVERR, since a count
 changed under a running pose stream could leave dispatch waiting for a pose
 that never comes (bench run `csr`, steps 8 and 9,
-`runs/linkcount_bench.txt`). Every check of the project's own passes on
-R7's final databases except one: the flat check of the partition budgets
-(`make measures`) finds four port groups outside their budgets in func at
-SS, by 0.4 ps on window inputs and by up to 12.9 ps on the result outputs'
-minimum, while flat timing itself meets (section State, Open; the row
-`flat` of `signoff/pending`). `make signoff` therefore says FAIL on that one
-entry, and the present layout is not a release. Release 1.1 (tag `v1.1`,
-run R2, commit 5491557) is the last layout on which every check passed. The
-figures below are R7's, at commit b80bd53, unless the Run column says
-otherwise.
+`runs/linkcount_bench.txt`). The figures below are R8's, at commit fe77a6c,
+unless the Run column says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS, also with `--release` | P6, signed off again in R7 |
-| Core clock, top | as above | setup +7.0 ps (SS), hold +5.5 ps (FF), +20.2 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks, also with `--release` | R7 (`runs/signoff_gsdf_top.txt`) |
-| Core clock, flat across the levels | as above | func: setup +11.1 ps and hold +20.2 ps (SS), hold +5.5 ps (FF); shift: setup +5,436.6 ps, hold +20.2 ps (SS) and +5.5 ps (FF) | R7, `make measures` |
-| Partition budgets, one set for four places | flat timing in both modes | missed in func at SS: window inputs up to 300.4 ps against 300 ps (`u_part1/win_data[108]`; 3 ports), result outputs down to -62.9 ps against the -50 ps minimum (`u_part0/part_res_tag[11]`; 35 ports in `u_part0` and `u_part2`); within budget: configuration inputs 279.0 ps, operand inputs 269.9 ps, result outputs 248.2 ps; shift and FF pass | R7 with P6, `make measures` |
-| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R7, `make fourstate-rtl`, `fourstate-netlist` |
-| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist (R7) |
-| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist (R7) |
-| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R7 gatesim |
-| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (48 runs) | bench, RTL; R7 gatesim |
-| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R7, `make scan-flush` |
+| Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS, also with `--release` | P6, signed off again in R8 |
+| Core clock, top | as above | setup +5.4 ps (SS), hold +5.1 ps (FF), +16.8 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks, also with `--release` (30 checks) | R8 (`runs/signoff_gsdf_top.txt`) |
+| Core clock, flat across the levels | as above | func: setup +11.1 ps and hold +16.8 ps (SS), hold +5.1 ps (FF); shift: setup +5,435.0 ps, hold +16.8 ps (SS) and +5.1 ps (FF) | R8, `make measures` |
+| Partition budgets, one set for four places | flat timing in both modes | every judged port within its budget in both modes at SS and FF: window inputs up to 296.3 ps against 300 ps (`u_part1/win_data[110]`), result outputs' minimum down to -47.1 ps (SS, `u_part0/part_res_tag[0]`) against -50 ps, configuration inputs 279.0 ps, operand inputs 269.9 ps, result outputs' maximum 248.2 ps | R8 with P6, `make measures` |
+| No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R8, `make fourstate-rtl`, `fourstate-netlist` |
+| Sweep, 64 waypoints of 256 spheres | at most 8,192 cycles | 8,192 | bench `workload`, RTL and the top's final netlist (R8) |
+| Window refill | at most 512 cycles | 511 from command to first read | bench `workload`, RTL and the top's final netlist (R8) |
+| Last sphere-table read to result | at most 34 cycles | 29, also on the top's final netlist | bench, RTL; R8 gatesim |
+| Pass-through | exactly 2 cycles | 2, also on the top's final netlist (48 runs) | bench, RTL; R8 gatesim |
+| Scan | a shift through every chain | 12 chains of the top's final netlist and both of the partition's | R8, `make scan-flush` |
 | Partition cells | about 28,000 (ceiling 56,000) | 28,979 at synthesis, 31,150 final | P6 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 19,637 at synthesis; 37,090 final with the trees, repeaters and hold buffers | R7 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 19,637 at synthesis; 37,090 final with the trees, repeaters and hold buffers | R8 |
 | Partition starting utilization | 52% | 52.6% at the floorplan, 54.0% final | P6, `make measure-utilization` |
-| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R7, P6 |
-| Channels between partitions | at most 12 um | 12.000 um, three channels | R7, `make measure-channels` |
-| SLVT share | at most 35% per level | partition 31.0%, top 15.4% | P6, R7, `make measure-slvt` |
-| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R7 |
-| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R7 |
-| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R7 sign-off runs |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R7 sign-off runs |
+| Outline | goals: partition 18,282 to 18,300 um2, top 130,066 to 130,196 um2 | top 456.408 x 285.12 um (130,131 um2, 1.60:1), partition 104.544 x 174.96 um (18,291 um2) | R8, P6 |
+| Channels between partitions | at most 12 um | 12.000 um, three channels | R8, `make measure-channels` |
+| SLVT share | at most 35% per level | partition 31.0%, top 15.4% | P6, R8, `make measure-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top grid | partition 0.30%, top 1.80% | P6, R8 |
+| Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R8 |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R8 sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R8 sign-off runs |
 | CI time | about 20 minutes | 465 s, 16 of 16 steps | `make ci` on a clean clone of 2d4248e, `CI_CORES=6`, machine otherwise idle |
 
-R7 (`runs/runs.rst`, section "R7") ran on the clone and build folder of R5
-and R6, brought to b80bd53: the stages up to the top's detailed route had
-unchanged inputs and were skipped by their stamps (built in R5 at 4008b9b,
-the partition's at a6d6f3d with P6's figures), and the top's ECO stage (two
-routing rounds and a round of threshold voltage swaps alone, ECO stage
-document) and every entry after it ran in it. The table, `runs/signoff.csv`,
-both sign-off excerpts, the measures, the bus plan, the views listing and
-the layout picture come from R7, at b80bd53; the `--release` excerpts
-(`runs/signoff_release_NAME.txt`) come from runs on R7's databases. The
+R8 (`runs/runs.rst`, section "R8") ran on the clone and build folder of
+R5 to R7, brought to fe77a6c: the stages up to the top's ECO stage had
+unchanged inputs and were skipped by their stamps (the partition's built in
+R5 at a6d6f3d with P6's figures, the top's up to the detailed route in R5
+at 4008b9b, the ECO stage in R7 at b80bd53), and the budget round
+(`top-budget`, ECO stage document, section "Budget round") and every entry
+after it ran in R8. The table, `runs/signoff.csv`, both sign-off excerpts,
+the measures, the bus plan, the views listing and the layout picture come
+from R8, at fe77a6c; the `--release` excerpts
+(`runs/signoff_release_NAME.txt`) come from runs on R8's databases. The
 partition's layout figures are those of run P6 (the partition stages of
 `make signoff` on a clean clone of 3fc259b), whose databases R5 rebuilt to
-the last digit and R7 signed off again.
+the last digit and R8 signed off again.
 
 ## State
 
@@ -97,30 +93,38 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
-- The layout of the present RTL, signed off by `signoff` at both levels in
-  one `make signoff` (R7): SIGNOFF PASS for `gsdf_part` and `gsdf_top` (29
-  checks pass at each level) in `func` and `shift` at SS, TT and FF, and
-  with `--release` at each level. The top's ECO stage took setup at SS from
-  -62.4 ps on the routed top, as the partitions' budget view times it, to
-  -8.8 ps in two routing rounds and to +4.3 ps in the threshold voltage
-  round, hold at FF to +5.3 ps and its 50 slew pins to none; the threshold
-  voltage round swapped 141 cells and routed no net again.
-- Every check of the project's own on R7's final databases but the flat
-  budget check (Open): flat timing in both modes at SS and FF, the clock
-  arrival across the levels, the scan flush of every chain of both levels
-  and the broken-chain case, the four-state check of both levels' RTL and
-  final netlists, the netlist simulation figures, utilization, channels,
-  SLVT share, the bus plan (`doc/bus_plan.rst`, generated from R7) and the
-  hand-off views (`runs/views.txt`), each with its failing cases.
-- Release 1.1 (tag `v1.1`, run R2 of 5491557): both levels SIGNOFF PASS,
-  with `--release` too, and every check of the project's own passed.
+- Release 1.2, the layout of the present RTL (run R8, one `make signoff`
+  of fe77a6c, 39 of 39 entries pass): SIGNOFF PASS for `gsdf_part` and
+  `gsdf_top` (29 checks pass at each level) in `func` and `shift` at SS, TT
+  and FF, and with `--release` at each level (30 and 29 checks). The top's
+  ECO stage (built in R7) took setup at SS from -62.4 ps on the routed top,
+  as the partitions' budget view times it, to -8.8 ps in two routing rounds
+  and to +4.3 ps in the threshold voltage round, hold at FF to +5.3 ps and
+  its 50 slew pins to none. The budget round that follows it swapped 21
+  cells to another threshold voltage and changed no wire.
+- Every check of the project's own on R8's final databases: flat timing in
+  both modes at SS and FF with every judged partition port within its
+  budget, the clock arrival across the levels, the scan flush of every
+  chain of both levels and the broken-chain case, the four-state check of
+  both levels' RTL and final netlists, the netlist simulation figures,
+  utilization, channels, SLVT share, the bus plan (`doc/bus_plan.rst`,
+  generated from R8) and the hand-off views (`runs/views.txt`), each with
+  its failing cases.
+- Release 1.1 (run R2 of 5491557, recorded at 6a61d66): both levels SIGNOFF
+  PASS, with `--release` too, and every check of the project's own passed.
 - The partition budgets across the levels: the top's ECO stage times the
   partitions by a budget view of the partition's slow corner
   (`make measure-budget-view`, ECO stage section "Partition budgets"), in
   which each port that the budget table judges in func is held to the time
   that the partition alone is given or must deliver by. In R1, timed by the
   abstract, the top had spent the slack inside the partition, and 23 ports
-  lay over 300 ps (window inputs up to 331.5 ps).
+  lay over 300 ps (window inputs up to 331.5 ps). The view holds only the
+  max side of the budgets, so the stage `top-budget` follows the ECO (ECO
+  stage section "Budget round"): it takes each port's figure from the flat
+  check and swaps threshold voltages at the top until every judged port
+  lies 3 ps inside its budget on its own timing. In R7, without it, window
+  inputs reached 300.4 ps and the result outputs' minimum -62.9 ps against
+  -50 ps.
 - The partition by the committed flow (run P6), its abstract (LEF and one
   Liberty view a corner, each in a session of its own, timed at 100 ps of
   input slew, which its inputs carry as their limit), and its budgets as one
@@ -145,24 +149,23 @@ Closed:
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
-Open (each miss is a row of `signoff/pending`):
-- The flat check of the partition budgets on R7's final databases (row
-  `flat`). In func at SS, window inputs reach 300.4 ps against 300 ps
-  (`u_part1/win_data[108]`, `u_part3/win_data[97]` and `[99]`), and the
-  result outputs of `u_part0` (30 of 152 ports, down to -62.9 ps at
-  `part_res_tag[11]`) and `u_part2` (5 of 135, down to -56.0 ps) must hold
-  longer than the -50 ps minimum allows. Flat timing meets (setup +11.1 ps,
-  hold +20.2 ps at SS, +5.5 ps at FF), and the sign-off of the top, which
-  times the partitions by their abstract, passes. The result stations in
-  `u_reduce` are clocked at 592.8 ps at SS through a balance chain, where
-  `u_part0`'s clock pin has it at 304.3 ps; no cell that the ECO swapped
-  lies on the two worst paths (run record, section "R7").
+Open (`signoff/pending` is empty):
 - The change order stage (`flow/change`, change order document) is not
   part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
   stopped in its scan enable step with EST-0104.
 - The sign-off of the top times the partitions by their abstract. The
   budget view, which is stricter on 688 ports, is read only by the ECO
-  stage and, through the flat check, by `make measures`.
+  stage and, through the flat check, by the budget round and
+  `make measures`.
+- The budget view is optimistic on window inputs: in R7 it read +17.2 ps of
+  setup slack at `u_part1/win_data[108]`, where the flat check found the
+  port 0.4 ps over its 300 ps budget. The budget round, not the view, keeps
+  such ports within budget.
+- The budget round works on the flat figures of the ECO's extraction; the
+  final stage extracts again, and on R7's database the two differed by up
+  to 0.4 ps in the flat check. Its 3 ps margin covers that. It times only
+  the func mode: the shift mode is judged after it, by the top's sign-off
+  and the flat check in shift, both of which pass on R8.
 
 ## Layout of the repository
 
@@ -216,9 +219,9 @@ from synthesis to GDS with the top's ECO stage, both `signoff` runs and every
 check of the project's own, and writes each entry's verdict and time to
 `build/signoff_run/summary.txt`; a stage whose inputs' content is unchanged
 is not run again (`doc/rebuild.rst`). Its stages took, the partition on 8
-threads and the top on 12 (`build/signoff_run/summary.txt` of R7; the stages
-that R7 skipped by their stamps with the time and commit of the run that
-built them, R5's):
+threads and the top on 12 (`build/signoff_run/summary.txt` of R8; the stages
+that R8 skipped by their stamps with the time and commit of the run that
+built them, R5's and R7's):
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
@@ -228,9 +231,10 @@ built them, R5's):
 | `part-cts` | 1.2 min (a6d6f3d) | `top-cts` | 3.0 min (4008b9b) |
 | `part-route` | 15.0 min (a6d6f3d) | `top-grt` | 78.9 min (4008b9b) |
 | `part-final` | 2.2 min (a6d6f3d) | `top-route` | 50.0 min (4008b9b) |
-| `top-abstract` | 0.8 min (4008b9b) | `top-eco` | 114.1 min: routing rounds of 62 and 46 min, the threshold voltage round 5 min (R7) |
-| `signoff-part` | 5.2 min (R7) | `top-final`, `signoff-top` | 5.1 and 19.2 min (R7) |
-| own checks after `signoff-top` | 83 min (R7) | whole run from an empty build folder | about 6.9 h, by the sum |
+| `top-abstract` | 0.8 min (4008b9b) | `top-eco` | 114.1 min (b80bd53): routing rounds of 62 and 46 min, the threshold voltage round 5 min |
+| `signoff-part` | 4.6 min (R8) | `top-budget` | 22.8 min (R8), 13 min of it the round's own session |
+| own checks after `signoff-top` | 77.5 min (R8) | `top-final`, `signoff-top` | 4.7 and 19.9 min (R8) |
+| whole run from an empty build folder | about 7.2 h, by the sum | | |
 
 Other targets:
 
@@ -241,7 +245,7 @@ Other targets:
 | `make part-check`, `part-check-selftest` | placement and scan checks of a placed partition (`CHECK_STAGE=global` for a globally placed one), and their failing cases |
 | `make part-pictures`, `part-report` | partition pictures and the final timing excerpt in `runs/` |
 | `make top-abstract` | partition abstract (LEF, Liberty per corner, each in its own session) for the top |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | top flow stages, in `build/gsdf_top`; `top-grt` ends with the scan enable step (shift mode, `scan_en` free); `top-eco` is the timing ECO on the routed top, finished by `top-final` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-budget`, `top-final` | top flow stages, in `build/gsdf_top`; `top-grt` ends with the scan enable step (shift mode, `scan_en` free); `top-eco` is the timing ECO on the routed top, `top-budget` the threshold voltage round that holds the partition budgets as the flat check judges them, finished by `top-final` |
 | `make top-congestion` | trial global route of the placed top and its congestion map |
 | `make signoff-part`, `signoff-top` | whole `signoff` runs, recorded in `runs/signoff.csv`, with excerpts in `runs/` |
 | `make scan-flush`, `scan-flush-broken` | scan flush of the final netlists at 100 MHz in shift mode; the broken chain that must fail |
