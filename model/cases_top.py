@@ -1373,6 +1373,19 @@ def run_credits():
     run.settle()
     run.read(MISS_COUNT)
     run.read(DROP_COUNT)
+    # the counter holds more than 31 credits: full rate with one-word groups needs (2N + 30 + d) / 2N
+    # credits (integration notes, section Result credits). The receiver frees an entry D = 50 cycles
+    # after a result and returns its credit in the next cycle, so d = 51 and full rate needs
+    # (2 + 30 + 51) / 2 = 41.5, rounded up 42 credits: more than 31 and fewer than 63, so with a
+    # depth of 63 no group waits for a credit and the dispatch schedule has each one-word group
+    # issue 2 cycles after the one before
+    run.note("slow credit return")
+    run.credits(63, delay=50)
+    run.reset(8)
+    setup(run, FIELD_C, 0, [1] * 16, origin, 0x0100)
+    run.write(CTRL, 1)
+    run.stream(sweep_entries(run, 6, origin, 43))
+    run.settle()
     run.end()
     return run
 
