@@ -162,6 +162,9 @@ ci-flow: part-global-place
 -include flow/measure/measure.mk
 -include flow/measure/bus_plan.mk
 
+# the own deck of corner-to-corner spacing, run by the sign-off command, and its self-test
+-include flow/drc/drc.mk
+
 # whole sign-off runs and their excerpts
 -include flow/signoff/signoff.mk
 

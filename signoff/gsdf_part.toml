@@ -9,6 +9,12 @@ sdc = ["constraints/gsdf_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/gsdf_part_shift.sdc"]
 
+# corner-to-corner spacing of M2 and M3 (M2.S.6, M3.S.6) on the whole die, by the project's own deck:
+# the kit's deck leaves out corner markers that touch a marker of its parallel-run check, and the
+# sign-off command runs that deck on some windows of a large die only
+[decks]
+own = ["flow/drc/corner_spacing.drc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

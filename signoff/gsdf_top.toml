@@ -24,6 +24,12 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# corner-to-corner spacing of M2 and M3 (M2.S.6, M3.S.6) on the whole die, by the project's own deck:
+# the kit's deck leaves out corner markers that touch a marker of its parallel-run check, and the
+# sign-off command runs that deck on some windows of a large die only
+[decks]
+own = ["flow/drc/corner_spacing.drc"]
+
 [files]
 synth = "build/gsdf_top/synth.v"
 odb = "build/gsdf_top/final.odb"
@@ -50,3 +56,8 @@ reason = "full scan is inserted after synthesis, stitched by location after glob
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "AXI4-Lite responses are OKAY or SLVERR only; EXOKAY and DECERR are never returned"
+
+# a credit counter of 5 bits loses 32 credits of a receiver 63 deep; the bench's credits run fails
+[[fault]]
+patch = "tests/cases/faults/credit_width.patch"
+fails = "bench"

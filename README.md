@@ -12,17 +12,22 @@ evaluate two spheres per cycle between them.
 
 ![gsdf_top final](runs/gsdf_top_final.png)
 
-The present RTL is laid out and signed off: run R8, one `make signoff` of
-commit fe77a6c in the clone and build folder of runs R5 to R7, passes all
-39 of its entries. `signoff` says SIGNOFF PASS for `gsdf_part` and for
-`gsdf_top`, and so does `signoff run signoff/NAME.toml --release` at each
-level, and every check of the project's own passes on R8's final databases,
-the flat check of the partition budgets included. R8 is release 1.2, the
-layout of the present RTL. The present RTL differs from release 1.1 (run
-R2 of commit 5491557, recorded at 6a61d66) in one change (commit 4008b9b):
-a LINK_COUNT write while ENABLE is 1 is refused with SLVERR, since a count
-changed under a running pose stream could leave dispatch waiting for a pose
-that never comes (bench run `csr`, steps 8 and 9,
+The present RTL is laid out: run R8, one `make signoff` of commit fe77a6c
+in the clone and build folder of runs R5 to R7, passed all 39 of its
+entries, and `signoff` said SIGNOFF PASS for `gsdf_part` and for
+`gsdf_top`, also with `--release`; R8 was release 1.2. That sign-off judged
+the layout rules with the kit's DRC deck alone, which leaves out some
+corner-to-corner gaps of M2 and M3 and, on a die of this size, was run on
+some 10 um windows only. Both sign-off configurations now also run the project's own deck of rules M2.S.6 and M3.S.6 on the whole die
+(`flow/drc/corner_spacing.drc`, self-test `make drc-corner-selftest`). The
+partition's layout has no such gap (run R9, which rebuilt it with P6's
+figures to the last digit). No routed top has been judged by the own deck
+yet: the top's layout rules are open (`signoff/pending`), and release 1.2's
+DRC verdict does not stand for them. The present RTL differs from release
+1.1 (run R2 of commit 5491557, recorded at 6a61d66) in one change (commit
+4008b9b): a LINK_COUNT write while ENABLE is 1 is refused with SLVERR,
+since a count changed under a running pose stream could leave dispatch
+waiting for a pose that never comes (bench run `csr`, steps 8 and 9,
 `runs/linkcount_bench.txt`). The figures below are R8's, at commit fe77a6c,
 unless the Run column says otherwise.
 
@@ -30,6 +35,7 @@ unless the Run column says otherwise.
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS, also with `--release` | P6, signed off again in R8 |
 | Core clock, top | as above | setup +5.4 ps (SS), hold +5.1 ps (FF), +16.8 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks, also with `--release` (30 checks) | R8 (`runs/signoff_gsdf_top.txt`) |
+| Layout rules, corner-to-corner (M2.S.6, M3.S.6), whole die | no gap under 20 nm | partition: none; top before detailed routing: none; routed top: not yet judged | R9, own deck |
 | Core clock, flat across the levels | as above | func: setup +11.1 ps and hold +16.8 ps (SS), hold +5.1 ps (FF); shift: setup +5,435.0 ps, hold +16.8 ps (SS) and +5.1 ps (FF) | R8, `make measures` |
 | Partition budgets, one set for four places | flat timing in both modes | every judged port within its budget in both modes at SS and FF: window inputs up to 296.3 ps against 300 ps (`u_part1/win_data[110]`), result outputs' minimum down to -47.1 ps (SS, `u_part0/part_res_tag[0]`) against -50 ps, configuration inputs 279.0 ps, operand inputs 269.9 ps, result outputs' maximum 248.2 ps | R8 with P6, `make measures` |
 | No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R8, `make fourstate-rtl`, `fourstate-netlist` |
@@ -93,8 +99,14 @@ The outlines are fixed as goals:
 The derivation is in the specification, section "Floorplan".
 
 Closed:
+- The credit counter's full range: the bench run `credits` ends with 63
+  credits returned 51 cycles after each result and one-word groups at full
+  rate, about 42 credits outstanding, and the dispatch schedule check fails
+  a counter that keeps 5 bits (`tests/cases/faults/credit_width.patch`,
+  planted by the top's sign-off check `faults` in CI).
 - Release 1.2, the layout of the present RTL (run R8, one `make signoff`
-  of fe77a6c, 39 of 39 entries pass): SIGNOFF PASS for `gsdf_part` and
+  of fe77a6c, 39 of 39 entries pass; its layout rules without the own
+  corner-to-corner deck, see Open): SIGNOFF PASS for `gsdf_part` and
   `gsdf_top` (29 checks pass at each level) in `func` and `shift` at SS, TT
   and FF, and with `--release` at each level (30 and 29 checks). The top's
   ECO stage (built in R7) took setup at SS from -62.4 ps on the routed top,
@@ -149,7 +161,19 @@ Closed:
 - CI through global placement of the partition, with the placement checks
   and `signoff --early` on that database.
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending`):
+- The top's layout rules: no routed top has been judged by the own
+  corner-to-corner deck, so the top's `drc` item `own/corner_spacing/*`
+  stays open in `signoff/pending`. Release 1.2's layout (R8) was signed off
+  without it.
+- The sign-off command's `drc` check is run with the kit's deck, which
+  leaves out M1.S.6 to M3.S.6 markers that touch a marker of its
+  parallel-run check, and on a large die it reads some 10 um windows only
+  (36 of them or a fifth). The own deck stands in for M2.S.6 and M3.S.6 on
+  the whole die; the other rules outside the windows are not judged. M1.S.6
+  is left to the kit's cells: the sign-off command counts it as a rule that
+  stock blocks break, and the partition's layout has 2,344 such markers at
+  the cells, their abutment and the vias onto their pins (R9).
 - The change order stage (`flow/change`, change order document) is not
   part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
   stopped in its scan enable step with EST-0104.
@@ -203,8 +227,10 @@ The test command of every landing is
 It runs the model's self-check, checks that the committed vectors are what
 the generators write, runs `signoff` on both levels for the lock, design,
 bench, coverage and mutants, runs the four-state check of both levels' RTL,
-the counters' bounded proofs, the bus plan document generator's failing
-cases and the budget table check of the integration notes, takes the
+the top's planted faults (`faults`: the bench must catch each one), the
+counters' bounded proofs, the self-test of the corner-to-corner deck, the
+bus plan document generator's failing cases and the budget table check of
+the integration notes, takes the
 partition through global placement with the placement checks in
 both modes (and their four failing cases), runs the scan flush on that
 netlist and on a copy with a cut chain (which must fail), builds the
@@ -256,6 +282,7 @@ Other targets:
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
 | `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
+| `make drc-corner-selftest` | the corner-to-corner deck (`flow/drc/corner_spacing.drc`) on the drawn cases of `tests/cases/drc`, and three broken copies of it that must fail |
 | `make counter-proof`, `counter-proof-selftest` | bounded proofs of the miss and drop counters (smtbmc with z3), and the seven bad copies that must fail |
 | `make measure-scan-enable-selftest` | the flat check's `scan_en` part in shift, and its four failing bad inputs |
 | `make views`, `views-selftest` | the hand-off views in `build/views/` and their listing in `runs/views.txt`, and their failing bad inputs |
