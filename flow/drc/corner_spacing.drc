@@ -1,8 +1,7 @@
 # Corner-to-corner spacing of M2 and M3 over the whole die: rules M2.S.6 and M3.S.6 of the ASAP7
-# design rule manual, 20 nm between the corners of two shapes of one layer. M1.S.6 is left out: its
-# markers come from the kit's cells, their abutment and the vias onto their pins (2,344 in the
-# partition's final layout of run R9), and the sign-off command counts that rule as one that stock
-# blocks break.
+# design rule manual, 20 nm between the corners of two shapes of one layer. M1.S.6 is left out: the
+# sign-off command counts it as a rule that stock blocks break (the kit's cells, their abutment and
+# the vias onto their pins), and the partition's final layout of run R9 has 2,344 such markers.
 #
 # The sign-off command's drc check runs this deck (decks.own) on files.gds: source($input, $top_cell),
 # report($report). A marker is a pair of edges of one layer under 20 nm apart whose projections on

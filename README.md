@@ -172,8 +172,8 @@ Open (`signoff/pending`):
   (36 of them or a fifth). The own deck stands in for M2.S.6 and M3.S.6 on
   the whole die; the other rules outside the windows are not judged. M1.S.6
   is left to the kit's cells: the sign-off command counts it as a rule that
-  stock blocks break, and the partition's layout has 2,344 such markers at
-  the cells, their abutment and the vias onto their pins (R9).
+  stock blocks break, and the partition's layout has 2,344 such markers (R9),
+  whose places were not sorted.
 - The change order stage (`flow/change`, change order document) is not
   part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
   stopped in its scan enable step with EST-0104.
