@@ -9,11 +9,11 @@ sdc = ["constraints/gsdf_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/gsdf_part_shift.sdc"]
 
-# corner-to-corner spacing of M2 and M3 (M2.S.6, M3.S.6) on the whole die, by the project's own deck:
-# the kit's deck leaves out corner markers that touch a marker of its parallel-run check, and the
-# sign-off command runs that deck on some windows of a large die only
+# M2 and M3 spacing at short edges (rules S.1 to S.6) over the whole die, by the project's own
+# deck: the kit's deck leaves out such gaps, and the drc check runs it on some windows of a large
+# die only
 [decks]
-own = ["flow/drc/corner_spacing.drc"]
+own = ["flow/drc/whole_die.drc"]
 
 [[macro]]
 name = "fakeram_256x64"

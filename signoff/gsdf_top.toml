@@ -24,11 +24,11 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# corner-to-corner spacing of M2 and M3 (M2.S.6, M3.S.6) on the whole die, by the project's own deck:
-# the kit's deck leaves out corner markers that touch a marker of its parallel-run check, and the
-# sign-off command runs that deck on some windows of a large die only
+# M2 and M3 spacing at short edges (rules S.1 to S.6) over the whole die, by the project's own
+# deck: the kit's deck leaves out such gaps, and the drc check runs it on some windows of a large
+# die only
 [decks]
-own = ["flow/drc/corner_spacing.drc"]
+own = ["flow/drc/whole_die.drc"]
 
 [files]
 synth = "build/gsdf_top/synth.v"

@@ -89,8 +89,9 @@ top-grt: top-cts
 	$(TOP_ORFS) grt
 	ln -sf $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt.odb
 
+# the detailed route keeps the top's M1 to M3 off the partitions' cores (route_keepout.tcl)
 top-route: top-grt
-	$(TOP_ORFS) route
+	PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW_DIR)/route_keepout.tcl $(TOP_ORFS) route
 	ln -sf $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
 # the ECO stage, the last repair, on the routed database (flow/eco, doc/eco.rst).

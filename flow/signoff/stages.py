@@ -79,7 +79,7 @@ STAGES = [
     orfs_stage("top-grt", "top-cts", TOP + ["flow/gsdf_top/global_route.tcl", "flow/gsdf_top/post_grt.tcl",
                "flow/gsdf_top/balance.tcl", "flow/gsdf_top/scan_enable.tcl", "constraints/gsdf_top_shift.sdc"],
                "top", GRT),
-    orfs_stage("top-route", "top-grt", TOP, "top", DRT),
+    orfs_stage("top-route", "top-grt", TOP + ["flow/gsdf_top/route_keepout.tcl"], "top", DRT),
 
     # the timing ECO on the routed top, by flow/eco, whose database the final stage finishes
     {"name": "top-eco", "run": ["top-eco"], "follows": "top-route",

@@ -16,14 +16,19 @@ The present RTL is laid out: run R8, one `make signoff` of commit fe77a6c
 in the clone and build folder of runs R5 to R7, passed all 39 of its
 entries, and `signoff` said SIGNOFF PASS for `gsdf_part` and for
 `gsdf_top`, also with `--release`; R8 was release 1.2. That sign-off judged
-the layout rules with the kit's DRC deck alone, which leaves out some
-corner-to-corner gaps of M2 and M3 and, on a die of this size, was run on
-some 10 um windows only. Both sign-off configurations now also run the project's own deck of rules M2.S.6 and M3.S.6 on the whole die
-(`flow/drc/corner_spacing.drc`, self-test `make drc-corner-selftest`). The
-partition's layout has no such gap (run R9, which rebuilt it with P6's
-figures to the last digit). No routed top has been judged by the own deck
-yet: the top's layout rules are open (`signoff/pending`), and release 1.2's
-DRC verdict does not stand for them. The present RTL differs from release
+the layout rules with the kit's DRC deck alone, which leaves out gaps at
+short edges of M2 and M3 and, on a die of this size, runs on some 10 um
+windows only; the top's layout of that release breaks M2.S.6 at
+(221.709, 175.264) um. Both sign-off configurations now also run the
+project's own deck of M2 and M3 spacing by rules S.1 to S.6 on the whole
+die (`flow/drc/whole_die.drc`, self-test `make drc-selftest`). The
+partition's layout has no marker of it (run R10). The top's detailed route
+keeps its M1 to M3 wires 0.1 um off the partitions' cores
+(`flow/gsdf_top/route_keepout.tcl`): R10's routed top has no marker at or
+in a partition, and 2,563 in the top's north band; its ECO and final
+stages have not been run to the end. The top's layout rules are open
+(`signoff/pending`), and release 1.2's DRC verdict does not stand for them.
+The present RTL differs from release
 1.1 (run R2 of commit 5491557, recorded at 6a61d66) in one change (commit
 4008b9b): a LINK_COUNT write while ENABLE is 1 is refused with SLVERR,
 since a count changed under a running pose stream could leave dispatch
@@ -35,7 +40,7 @@ unless the Run column says otherwise.
 |---|---|---|---|
 | Core clock, partition | 938 ps, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +22.2 ps, hold +6.6 ps, SIGNOFF PASS, also with `--release` | P6, signed off again in R8 |
 | Core clock, top | as above | setup +5.4 ps (SS), hold +5.1 ps (FF), +16.8 ps (SS); no slew or clock-slew pin over its limit; SIGNOFF PASS, 29 checks, also with `--release` (30 checks) | R8 (`runs/signoff_gsdf_top.txt`) |
-| Layout rules, corner-to-corner (M2.S.6, M3.S.6), whole die | no gap under 20 nm | partition: none; top before detailed routing: none; routed top: not yet judged | R9, own deck |
+| Layout rules, M2 and M3 spacing at short edges (S.1 to S.6), whole die | no marker | partition: none; top after detailed routing with the keep-outs: none at or in a partition, 2,563 in the north band (M2.S.2 2,358, M2.S.4 99, M3.S.4 100, M2.S.6 2, M3.S.6 4); final top: not built | R10, own deck |
 | Core clock, flat across the levels | as above | func: setup +11.1 ps and hold +16.8 ps (SS), hold +5.1 ps (FF); shift: setup +5,435.0 ps, hold +16.8 ps (SS) and +5.1 ps (FF) | R8, `make measures` |
 | Partition budgets, one set for four places | flat timing in both modes | every judged port within its budget in both modes at SS and FF: window inputs up to 296.3 ps against 300 ps (`u_part1/win_data[110]`), result outputs' minimum down to -47.1 ps (SS, `u_part0/part_res_tag[0]`) against -50 ps, configuration inputs 279.0 ps, operand inputs 269.9 ps, result outputs' maximum 248.2 ps | R8 with P6, `make measures` |
 | No control output unknown after reset | four-state simulation (Icarus) | RTL of both levels and both final netlists: none | R8, `make fourstate-rtl`, `fourstate-netlist` |
@@ -104,9 +109,14 @@ Closed:
   rate, about 42 credits outstanding, and the dispatch schedule check fails
   a counter that keeps 5 bits (`tests/cases/faults/credit_width.patch`,
   planted by the top's sign-off check `faults` in CI).
+- The partition's layout against M2 and M3 spacing at short edges on the
+  whole die: no marker of the own deck, and `signoff` on the partition,
+  which runs that deck, says SIGNOFF PASS (run R10). The deck's self-test
+  (`make drc-selftest`, in CI) draws 32 cases, among them one of each gap
+  that the kit's deck leaves out, and fails eight broken copies of the deck.
 - Release 1.2, the layout of the present RTL (run R8, one `make signoff`
   of fe77a6c, 39 of 39 entries pass; its layout rules without the own
-  corner-to-corner deck, see Open): SIGNOFF PASS for `gsdf_part` and
+  deck, see Open): SIGNOFF PASS for `gsdf_part` and
   `gsdf_top` (29 checks pass at each level) in `func` and `shift` at SS, TT
   and FF, and with `--release` at each level (30 and 29 checks). The top's
   ECO stage (built in R7) took setup at SS from -62.4 ps on the routed top,
@@ -162,18 +172,27 @@ Closed:
   and `signoff --early` on that database.
 
 Open (`signoff/pending`):
-- The top's layout rules: no routed top has been judged by the own
-  corner-to-corner deck, so the top's `drc` item `own/corner_spacing/*`
-  stays open in `signoff/pending`. Release 1.2's layout (R8) was signed off
-  without it.
-- The sign-off command's `drc` check is run with the kit's deck, which
-  leaves out M1.S.6 to M3.S.6 markers that touch a marker of its
-  parallel-run check, and on a large die it reads some 10 um windows only
-  (36 of them or a fifth). The own deck stands in for M2.S.6 and M3.S.6 on
-  the whole die; the other rules outside the windows are not judged. M1.S.6
-  is left to the kit's cells: the sign-off command counts it as a rule that
-  stock blocks break, and the partition's layout has 2,344 such markers (R9),
-  whose places were not sorted.
+- The top's layout rules. The own deck on R10's routed top (before the ECO
+  stage) finds no marker at or in a partition, where release 1.2 broke
+  M2.S.6: the keep-outs hold the top's M1 to M3 wires off the strips
+  between each partition's core and its outline. It finds 2,563 markers in
+  the north band of SRAMs and stations: M2.S.2 2,358, each between M2
+  drawn inside a kit cell (the first one read: an `SDFHx1_ASAP7_75t_L`)
+  and a routed M2 piece 18 to 24 nm away, since the technology LEF's
+  end-of-line rule lets the router keep 18 nm where the rule text asks
+  25 nm; and 205 more: M2.S.4 99 (27 of them at a cell's M2), M3.S.4 100,
+  M2.S.6 2 and M3.S.6 4, the last 178 between routed shapes only. No repair of these has
+  been run, and the ECO and final stages of this route have not been run to
+  the end, so the top's `drc` item `own/whole_die/*` stays in
+  `signoff/pending`.
+- The kit's other rules are judged in the sign-off command's windows only
+  (40 of the partition's 198 in R10, 36 or a fifth on a large die). The
+  kit's deck over the partition's whole die did not end in KLayout within
+  90 min in deep mode, nor within 80 min in flat mode in 20 um tiles on 3
+  threads (R10), so it is not part of the own deck. M1.S.6 is left to the
+  kit's cells: the sign-off command counts it as a rule that stock blocks
+  break, and the partition's layout has 2,344 such markers (R9), whose
+  places were not sorted.
 - The change order stage (`flow/change`, change order document) is not
   part of `make signoff` and runs at commit a6d6f3d; its last run (R4)
   stopped in its scan enable step with EST-0104.
@@ -228,7 +247,7 @@ It runs the model's self-check, checks that the committed vectors are what
 the generators write, runs `signoff` on both levels for the lock, design,
 bench, coverage and mutants, runs the four-state check of both levels' RTL,
 the top's planted faults (`faults`: the bench must catch each one), the
-counters' bounded proofs, the self-test of the corner-to-corner deck, the
+counters' bounded proofs, the self-test of the whole-die layout deck, the
 bus plan document generator's failing cases and the budget table check of
 the integration notes, takes the
 partition through global placement with the placement checks in
@@ -282,7 +301,7 @@ Other targets:
 | `make eco`, `eco-selftest` | timing ECO on any routed database (`doc/eco.rst`), and its failing bad inputs |
 | `make gatesim-figures` | latency figures of the top's final-netlist simulation in `runs/gatesim_top.txt` |
 | `make bus-plan`, `bus-plan-doc-check` | the bus plan figures in `runs/bus_plan.txt` and the document `doc/bus_plan.rst` made from them, after the generators' self-checks; the document generator's failing cases alone |
-| `make drc-corner-selftest` | the corner-to-corner deck (`flow/drc/corner_spacing.drc`) on the drawn cases of `tests/cases/drc`, and three broken copies of it that must fail |
+| `make drc-selftest` | the whole-die layout deck (`flow/drc/whole_die.drc`) on the drawn cases of `tests/cases/drc`, which must give their markers, and eight broken copies of it that must fail |
 | `make counter-proof`, `counter-proof-selftest` | bounded proofs of the miss and drop counters (smtbmc with z3), and the seven bad copies that must fail |
 | `make measure-scan-enable-selftest` | the flat check's `scan_en` part in shift, and its four failing bad inputs |
 | `make views`, `views-selftest` | the hand-off views in `build/views/` and their listing in `runs/views.txt`, and their failing bad inputs |
