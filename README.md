@@ -59,7 +59,7 @@ unless the Run column says otherwise.
 | Port registers about the mean clock arrival | within 5% of the period (46.9 ps) | partition 28.2 ps, top 34.9 ps | P6, R8 |
 | Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.3% | R8 sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | R8 sign-off runs |
-| CI time | about 20 minutes | 1,086 s, 17 of 17 steps | `make ci` on a clean clone of 831f645, `CI_CORES=4`, beside a detailed route of the top on 12 threads (R9) |
+| CI time | about 20 minutes | 681 s, 17 of 17 steps | `make ci` on a clean clone of 2d36437, `CI_CORES=4`, beside the top's ECO stage on 12 threads (R10) |
 
 R8 (`runs/runs.rst`, section "R8") ran on the clone and build folder of
 R5 to R7, brought to fe77a6c: the stages up to the top's ECO stage had
@@ -255,7 +255,7 @@ both modes (and their four failing cases), runs the scan flush on that
 netlist and on a copy with a cut chain (which must fail), builds the
 partition abstract and synthesises the top, and runs `signoff --early` on
 the placed partition and the synthesised top. The steps run in three lanes
-side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a clean clone of 831f645, with `CI_CORES=4` beside a detailed route of the top on 12 threads, it passed 17 of 17 steps in 1,086 s. It writes the partition
+side by side (`.ci/steps`, cores from `CI_CORES`, all by default). On a clean clone of 2d36437, with `CI_CORES=4` beside the top's ECO stage on 12 threads, it passed 17 of 17 steps in 681 s. It writes the partition
 abstract into `build/`, so run it in a clean clone, not in a tree whose
 `build/` holds a final partition.
 
